@@ -1,3 +1,6 @@
+# Hooks of this flow sit beside this script.
+set ::rbi_hooks [file dirname [file normalize [info script]]]
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin joins the leaf net of the nearest register that the
 # same original clock net reaches.
@@ -42,12 +45,21 @@ dict for {name root} $::sram_clocks {
   $pin connect [[[lindex $best 1] findITerm CLK] getNet]
 }
 
+# CLOCK LEAF BALANCING
+# Delay cells in front of early leaf drivers (flow/clock_balance.tcl).
+source [file join $::rbi_hooks clock_balance.tcl]
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so the port delays count from
-# the mean clock arrival at the registers. Timing is then repaired.
+# the mean clock arrival at the registers. Timing is then repaired: setup
+# first, then hold with the kit's delay cells allowed, which the platform's
+# list of cells not to use otherwise bars with the other fractional drives.
 set ::clock_tree_built 1
 read_sdc $::env(RBI_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 global_connect
