@@ -166,12 +166,17 @@ def axes(lanes):
             for zeta in (0.03, -0.06, 0.1):
                 spinning_body(case, type_index, axis, zeta)
         case.add_thermal(type_index)
+
+    # Full step just under the limit. Its z2 has bits 5:3 = 100, a Booth digit
+    # of -2 when z2 is squared, and a wrong sign there moves C by one LSB. A
+    # fixed center draws no random number, so the other bodies keep their vectors.
+    limit_body(case, 0, fx.ZETA_LIMIT - 873, center=(2.0, 2.0, 2.0))
     case.run(["normal", "normal"])
     assert not case.block.angle_error
     return case
 
 
-def limit_body(case, type_index, target):
+def limit_body(case, type_index, target, center=None):
     """A body at rest in the lab axes spinning about axis 1 so that the full step has exactly zeta = target."""
     coefficient = fx.coefficients(case.types[type_index].constants(0).inverse_inertia)[2][1]
     estimate = (target << fx.ZETA_SHIFT) // coefficient
@@ -180,7 +185,9 @@ def limit_body(case, type_index, target):
             break
     else:
         raise ValueError(f"no momentum gives zeta {target}")
-    center = [quantize(c, fx.FX) for c in case.rng.uniform(0.0, 4.0, 3)]
+    if center is None:
+        center = case.rng.uniform(0.0, 4.0, 3)
+    center = [quantize(c, fx.FX) for c in center]
     body = case.add_body(type_index, center, [0, 0, 0], [1 << fx.FQ, 0, 0, 0], [0, momentum, 0, 0])
     case.zero_force.add(body)
     return body
@@ -274,8 +281,9 @@ DESCRIPTIONS = {
     "mixed": "40 bodies of 1, 2, 3 and {max_sites} sites (types 3, 7, 12, 31); normal, rebuild, normal; "
              "site frames wrap past entry 255; spare bits set in word 3",
     "rebuild": "16 bodies of the mixed types; one rebuild step after the load, no site records",
-    "axes": "18 bodies spinning about principal axes 1, 2 and 3 (sub-rotation angles 0.03 to 0.1) "
-            "and 2 thermal bodies; two normal steps",
+    "axes": "18 bodies spinning about principal axes 1, 2 and 3 (sub-rotation angles 0.03 to 0.1), "
+            "2 thermal bodies and 1 at rest in the lab axes with a full-step zeta of 2^27 - 873; "
+            "two normal steps",
     "angle": "12 water bodies; full-step zeta of exactly 2^27 and -2^27 (no error) and 2^27 + 1 "
              "(body 5) and -2^27 - 1 (body 9); ANGLE_ERR_BODY = 5",
     "order": "10 bodies; body 3 site 1 carries body 4 and body 7 site 0 carries body 2; "
