@@ -109,8 +109,60 @@ proc balance_report {label all} {
     [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {$count * 19 / 20}]] [lindex $sorted end]]
 }
 
-proc balance_clock_leaves {} {
+# The nearest clock gate at or above a leaf driver, or none.
+proc balance_gate_of {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [balance_input_pin $inst]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+# One round: for each point (a clock gate or a leaf driver) whose latest leaf
+# is early by more than the tolerance, the longest delay cell that does not
+# overshoot goes in front of its clock input.
+proc balance_round {points means target estimates} {
   set block [ord::get_db_block]
+  set pending {}
+  dict for {point drivers} $points {
+    set latest ""
+    foreach driver $drivers {
+      set mean [dict get $means $driver]
+      if {$latest eq "" || $mean > $latest} { set latest $mean }
+    }
+    set need [expr {$target - $latest}]
+    if {$need <= $::balance_tolerance} continue
+    set choice ""
+    foreach {cell delay} [lsort -real -decreasing -stride 2 -index 1 $estimates] {
+      if {$delay <= $need + $::balance_tolerance / 2.0} { set choice $cell; break }
+    }
+    if {$choice eq ""} continue
+    lappend pending $point $choice
+  }
+  foreach {point cell} $pending {
+    set inst [$block findInst $point]
+    set input [balance_input_pin $inst]
+    set net [$input getNet]
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]
+    incr ::balance_inserted
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -load_pins [get_pins $point/[[$input getMTerm] getName]] \
+      -location [list $x $y] \
+      -buffer_name clock_balance_$::balance_inserted -net_name clock_balance_net_$::balance_inserted
+  }
+  return $pending
+}
+
+proc balance_clock_leaves {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set leaves [balance_leaves]
@@ -120,53 +172,51 @@ proc balance_clock_leaves {} {
   puts [format "Clock balance: %d leaf drivers, target %.1f ps (percentile %s), tolerance %s ps" \
     [dict size $leaves] $target $::balance_percentile $::balance_tolerance]
 
-  set estimates [dict create {*}$::balance_cells]
-  set added [dict create]
-  set inserted 0
-  for {set round 1} {$round <= $::balance_rounds} {incr round} {
-    set pending {}
-    dict for {driver mean} $means {
-      set need [expr {$target - $mean}]
-      if {$need <= $::balance_tolerance} continue
-      # The longest cell that does not overshoot the target.
-      set choice ""
-      foreach {cell delay} [lsort -real -decreasing -stride 2 -index 1 $estimates] {
-        if {$delay <= $need + $::balance_tolerance / 2.0} { set choice $cell; break }
-      }
-      if {$choice eq ""} continue
-      lappend pending $driver $choice $mean
-    }
-    if {![llength $pending]} break
-    foreach {driver cell mean} $pending {
-      set inst [$block findInst $driver]
-      set input [balance_input_pin $inst]
-      set net [$input getNet]
-      set box [$inst getBBox]
-      set x [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}]
-      set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]
-      incr inserted
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-        -load_pins [get_pins $driver/[[$input getMTerm] getName]] \
-        -location [list $x $y] \
-        -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
-    }
-    estimate_parasitics -placement
-    lassign [balance_means $leaves] new_means all
-    # What each cell added, averaged over this round's leaves.
-    set gains [dict create]
-    foreach {driver cell mean} $pending {
-      dict lappend gains $cell [expr {[dict get $new_means $driver] - $mean}]
-    }
-    dict for {cell values} $gains {
-      set sum 0.0
-      foreach value $values { set sum [expr {$sum + $value}] }
-      dict set estimates $cell [expr {$sum / [llength $values]}]
-      dict incr added $cell [llength $values]
-    }
-    set means $new_means
-    balance_report "round $round ([expr {[llength $pending] / 3}] cells)" $all
+  # Delay goes in front of a clock gate first, where all its leaves are
+  # early, so the gate's enable check moves with its registers. The leaf
+  # drivers then take what is left.
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set singles [dict create]
+  foreach driver [dict keys $leaves] {
+    dict set singles $driver [list $driver]
+    set gate [balance_gate_of [$block findInst $driver]]
+    if {$gate ne ""} { dict lappend gates $gate $driver }
   }
-  puts "Clock balance: $inserted delay cells inserted ($added)"
+  puts "Clock balance: [dict size $gates] clock gates above leaf drivers"
+
+  set added [dict create]
+  set ::balance_inserted 0
+  foreach {phase points} [list gates $gates leaves $singles] {
+    # A cell in front of a gate drives the gate's longer input wire and
+    # added about 1.7 times its delay in front of a leaf buffer in a trial.
+    set estimates [dict create]
+    foreach {cell delay} $::balance_cells {
+      dict set estimates $cell [expr {$phase eq "gates" ? 1.7 * $delay : $delay}]
+    }
+    for {set round 1} {$round <= $::balance_rounds} {incr round} {
+      set pending [balance_round $points $means $target $estimates]
+      if {![llength $pending]} break
+      estimate_parasitics -placement
+      lassign [balance_means $leaves] new_means all
+      # What each cell added, averaged over the leaves behind it.
+      set gains [dict create]
+      foreach {point cell} $pending {
+        foreach driver [dict get $points $point] {
+          dict lappend gains $cell [expr {[dict get $new_means $driver] - [dict get $means $driver]}]
+        }
+        dict incr added $cell
+      }
+      dict for {cell values} $gains {
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        dict set estimates $cell [expr {$sum / [llength $values]}]
+      }
+      set means $new_means
+      balance_report "$phase round $round ([expr {[llength $pending] / 2}] cells)" $all
+    }
+  }
+  puts "Clock balance: $::balance_inserted delay cells inserted ($added)"
   puts "Clock balance: measured delays $estimates"
 }
 

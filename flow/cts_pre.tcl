@@ -16,3 +16,17 @@ puts "Clock pins of [expr {[llength $::sram_clocks] / 2}] SRAMs taken off the tr
 # The platform estimates clock wires at the signal average. The tree is
 # routed on M5 and above, so it is estimated with M5.
 set_wire_rc -clock -layer M5
+
+# CLOCK GATES
+# Synthesis maps every clock gate to ICGx1 in RVT, a weak stage at the root
+# of each gated branch, and the tree builder pads the free branches to match.
+# Sized up to ICGx4 in LVT before the tree, the gates took the median clock
+# arrival at the registers from 604 to 537 ps in a trial.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates_sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  $inst swapMaster $gate_master
+  incr gates_sized
+}
+puts "Clock gates sized to ICGx4: $gates_sized"
