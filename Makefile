@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci clock-report signoff clean-flow orfs-%
+.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci clock-report memory-slack signoff clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -105,6 +105,10 @@ ci:
 clock-report: setup
 	CLOCK_REPORT_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report
 
+# Worst read slack of each SRAM macro on the routed layout
+memory-slack: setup
+	MEMORY_SLACK_ODB=$(RESULTS)/6_final.odb MEMORY_SLACK_SPEF=$(RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/memory_slack.tcl RUN_LOG_NAME_STEM=6_memory_slack
+
 # Full build to GDS, sign-off and our own checks; hours, outside CI
 signoff: setup
 	$(ORFS) finish
@@ -112,6 +116,7 @@ signoff: setup
 	$(MAKE) fourstate
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
+	$(MAKE) memory-slack
 	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES)
 
 clean-flow:

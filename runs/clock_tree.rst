@@ -134,3 +134,73 @@ and the M7 reservation in place. It has no overflow on any layer:
 The timing repair that the flow runs after global routing had not finished
 when this record was written, and detailed routing was not started, because
 setup (-118 ps) and hold (-84 ps) after the tree are not yet near closure.
+
+Third tree: leaf balancing (release run ``r1``)
+-----------------------------------------------
+
+The tree builder counts buffer levels through the clock gates, and the
+legalizer then moves its buffers, so the arrivals at the registers still
+spread over 250 ps. ``flow/clock_balance.tcl`` now runs after the tree's
+legalization. It reads the slow-corner arrival at every ``clk`` register,
+takes the 90th percentile as the target, and puts delay cells (the kit's
+HB cells and BUFx2) in front of each leaf driver whose registers arrive
+early, one cell a leaf a round, measuring again after each round. Setup is
+then repaired, and hold repair may use the HB cells too (``flow/cts_post.tcl``).
+
+The release run ``r1`` (commit 6b22af9, a clean clone) built this tree:
+
+.. code-block:: text
+
+   Clock balance before: 21914 registers, min 542.5, p05 563.7, p50 604.5, p95 672.8, max 715.4 ps
+   Clock balance: 1679 leaf drivers, target 657.0 ps (percentile 90), tolerance 8 ps
+   Clock balance round 4 (38 cells): 21914 registers, min 640.6, p05 649.5, p50 656.2, p95 679.1, max 715.4 ps
+   final | 18 | 2038 | 190 | 8 | 172 | +0.1% | -124.772 | -16383.9 | -3110.0 | 132 | u_frame/first_operand\[32\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 9518 endpoints with hold violations.
+   final |  0 | 7082 |   0 | +3.1% |  10.000 |   0.000 | u_pos_out/entries[4][41]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 7082 hold buffers.
+
+Hold now closes, to the 10 ps margin, with 7,082 buffers (3.1% of the
+area), where ``t5`` stopped at -84 ps. Setup does not: -125 ps after the
+tree, -143 ps after global routing. The worst path is the frame's operand
+add, launched from the free register tree and captured behind a clock
+gate. Its clocks differ by 129 ps after derating, and the two branches part
+at the clock port, so the 5% derates act on some 600 ps of clock path on
+each side. The tree builder's own balancing put up to eleven BUFx24 delay
+stages at the root of the free branches to match the gated ones.
+
+Trials for the next tree
+------------------------
+
+Each trial builds the tree on the placement of ``r1``, legalizes it,
+balances the leaves, and reads timing with the flow's constraints at the
+slow corner with placement parasitics, before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - register arrival, 5th to 95th percentile (max)
+     - setup WNS / TNS
+     - hold WNS
+     - delay cells
+   * - stock tree, leaf balancing (as ``r1``)
+     - 650 to 680 ps (715)
+     - -283 ps / -45.3 ns
+     - -115 ps
+     - 1,842
+   * - gates sized to ICGx4 (LVT), leaf balancing
+     - 547 to 577 ps (604)
+     - -214 ps / -22.6 ns
+     - -101 ps
+     - 1,162
+   * - ICGx4, delay in front of the gates first, then the leaves
+     - 546 to 594 ps (607)
+     - -176 ps / -19.9 ns
+     - -100 ps
+     - 580
+
+The last one is committed (49463a1). With the gates sized, every register
+is clocked about 100 ps earlier, so the derates cost less; with the delay in
+front of a gate, the gate is clocked later together with its registers, and
+its enable check, the worst path type in the second trial, gains the same
+time. This tree has not been run through repair and routing yet.

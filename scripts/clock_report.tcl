@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOCK_REPORT_ODB)
 read_sdc $::env(RBI_CONSTRAINTS)/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5 ;# as the tree was built (flow/cts_pre.tcl)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
