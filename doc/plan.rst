@@ -572,3 +572,13 @@ self-checking bench in ``tb/`` compares every position record and every
 checkpointed state word with the model's vectors. Its workload run prints
 ``FIGURE cycles_per_body``, the cycles from the first body's last position
 record to the last body's, divided by the bodies less one.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 272a5a8. The files under ``rtl/`` have not
+changed since, and the release run ``r1`` (runs/) was built from them.
+From now on an RTL change needs a reason from a report, a review or a
+failing test, and the commit that makes it names that reason. The outline
+at the freeze, 307.152 x 170.64 um (52,412 um²), is a sign-off goal
+(``die_area_um2`` in ``signoff/rbi.toml``).
