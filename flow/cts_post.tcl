@@ -15,8 +15,10 @@ proc clock_root_net {iterm names} {
     foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
+    # A register behind a clock gate must not lend its net to an SRAM
+    # that the gate does not clock.
+    if {[string match ICG* [[$inst getMaster] getName]]} { return "" }
     set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
     if {$iterm eq "NULL"} { return "" }
   }
   return ""
