@@ -99,6 +99,16 @@ standard cells after synthesis, macros apart.
      - not run
      - as ``t4``
      - :doc:`clock_tree`
+   * - ``r1``, release run of the balanced tree
+     - 272a5a8, flow of 6b22af9 (clean clone)
+     - routed, filled, GDS, full sign-off
+     - -133 routed (clk), -187 from scan_in[3]
+     - -3,300
+     - func -2.3 ps; shift -329 ps
+     - 0 (25% of resources, M7 0.5%)
+     - sign-off drc and lvs pass; router 1 violation before fill
+     - as ``t4``; 7,082 + 1,292 hold buffers
+     - :doc:`clock_tree`, :doc:`routing`
 
 Run ``t3`` (the placement of ``t2`` with the new stitching) was stopped in
 the clock tree step's setup repair, which had run 40 minutes from an
