@@ -23,12 +23,14 @@ Detailed route
 The first attempt was stopped by the kernel at 90% of the first pass, at a
 peak of 49 GB on the 48 GB machine. A second, with glibc held to two memory
 arenas, ran at half speed and was stopped by hand. The third ran with a
-32 GB swap file on the build disk:
+32 GB swap file on the build disk. Its first pass ended with 34,432
+violations and its second was at 16,248 at 90%:
 
 .. code-block:: text
 
+   Completing 100% with 34432 violations.
    [INFO DRT-0267] cpu time = 05:33:24, elapsed time = 00:43:31, memory = 46717.38 (MB), peak = 47820.50 (MB)
-   (first pass: 34,432 violations; second pass 16,248 at 90%)
+   Completing 90% with 16248 violations.
    [INFO DRT-0199]   Number of violations = 1.
    [INFO DRT-0267] cpu time = 20:58:24, elapsed time = 02:47:59, memory = 43831.13 (MB), peak = 47820.50 (MB)
 
