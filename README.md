@@ -68,7 +68,8 @@ Figures are from run `r1` (commit 6b22af9) unless the row says otherwise.
   yet listed under `[[allow]]`), `crossings` (the toggle handshake and reset
   synchronizers are not yet described as `[[crossing]]` entries),
   `electrical` (21 pins over the slew limit, 8 scan ports without a port
-  buffer). signoff/pending lists each with its figure.
+  buffer), `clocks` (port registers up to 60 ps from the mean against 47 ps,
+  18 clock pins at 71 ps of slew at TT against 60 ps). signoff/pending lists each with its figure.
 - Detailed routing needs about 48 GB at 8 threads. The first attempt was
   stopped by the kernel at 49 GB, so the run was repeated with a 32 GB swap
   file on the build disk (not part of the repository).
