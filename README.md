@@ -19,8 +19,9 @@ reduce lanes in the south-west, the rebuild lanes and the output in the
 south-east.
 
 **The block is not signed off.** The release run `r1` went from a clean
-clone through routing, fill and GDS and the full `signoff run` in both
-modes. It has real misses (below and in signoff/pending): the SRAM clocks
+clone through routing, fill and GDS into the full `signoff run` in both
+modes, which had not ended when this was written (the routing trace, goals
+and record had not reported, so there is no verdict). It has real misses (below and in signoff/pending): the SRAM clocks
 were hung on gated clock leaves by our tree hook, so the final netlist fails
 every bench run, and setup misses by 133 ps. The RTL is frozen at 272a5a8
 (doc/plan.rst, RTL freeze).
