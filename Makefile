@@ -7,6 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 MODEL_PYTHON ?= python3
 NUM_CORES := 8
+# Detailed routing scales well with threads; it runs at its own fixed count.
+ROUTE_CORES := 12
 
 # PLATFORM
 # The run-time kit copy leaves out the withdrawn 256x128 memory, so any
@@ -26,10 +28,11 @@ LOGS := $(WORK_HOME)/logs/asap7/rbi/$(FLOW_VARIANT)
 # command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-	PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE) \
-	DONT_USE_CELLS="$(DONT_USE)"
+	PLATFORM_DIR=$(PLATFORM_COPY) PYTHON_EXE=$(PYTHON_EXE) \
+	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
+ORFS = $(ORFS_AT)$(NUM_CORES)
 
 .PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci clock-report memory-slack signoff clean-flow orfs-%
 
@@ -111,6 +114,8 @@ memory-slack: setup
 
 # Full build to GDS, sign-off and our own checks; hours, outside CI
 signoff: setup
+	$(ORFS) grt
+	$(ORFS_AT)$(ROUTE_CORES) route
 	$(ORFS) finish
 	$(MAKE) check-floorplan
 	$(MAKE) fourstate

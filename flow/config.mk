@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export RBI_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_pre.tcl
+
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/layer_rc.tcl

@@ -30,3 +30,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr gates_sized
 }
 puts "Clock gates sized to ICGx4: $gates_sized"
+
+# Scan ports that stitching joined to a flop directly (flow/scan_port_buffers.tcl).
+source [file join [file dirname [file normalize [info script]]] scan_port_buffers.tcl]
