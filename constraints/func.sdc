@@ -54,6 +54,12 @@ set_input_delay {*}$core_clock -max [expr {0.45 * 943}] $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max [expr {0.45 * 943}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# With scan_en low, a scan input reaches only the scan inputs of scan flops,
+# whose select holds them off; shift mode times the chains. The chain that
+# starts on the apb_clk flops takes its scan input into an apb_clk register,
+# so the port crosses from the core clock's budget to apb_clk. That crossing
+# is bounded by the APB period instead of one core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks apb_clk]
 
 # CLOCK CROSSINGS
 # Request fields from the APB side are held while the request toggle passes a

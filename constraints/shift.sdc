@@ -49,3 +49,15 @@ set_input_delay {*}$apb_clock -max 4500 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# CLOCK CROSSINGS
+# With scan_en high every scan flop takes its scan input, so no D pin
+# captures in shift mode. The functional paths from apb_clk registers to the
+# D pins of clk registers are the toggle handshake's crossings (the request
+# fields and the reset and request synchronizers). As in functional mode they
+# keep an upper bound and no hold check; the shift paths into scan inputs,
+# the lockup latch's among them, keep both checks.
+set shift_unused_data [get_pins */D]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to $shift_unused_data
+set_false_path -hold -from [get_clocks apb_clk] -to $shift_unused_data ;# asynchronous in use, bounded above
+
