@@ -108,14 +108,36 @@ module rbi_frame (
   assign first_wide = {first_component[31], first_component};
   assign second_wide = {second_component[31], second_component};
 
+  // Both sums go through the adder module, which synthesis maps for speed.
+  logic [32:0] first_sum;
+  logic [32:0] second_sum;
+
+  rbi_adder #(
+    .WIDTH(33)
+  ) u_first_sum (
+    .a     (first_wide),
+    .b     (square ? second_wide : 33'sd0),
+    .carry (1'b0),
+    .sum   (first_sum)
+  );
+
+  rbi_adder #(
+    .WIDTH(33)
+  ) u_second_sum (
+    .a     (square ? first_wide : second_wide),
+    .b     (second_wide ^ {33{square}}),
+    .carry (square),
+    .sum   (second_sum)
+  );
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (in_valid) begin
         first_operand <= {in_q[63], in_q[63:32]};
         second_operand <= {in_q[95:64], 1'b0};
       end else begin
-        first_operand <= first_wide + (square ? second_wide : 33'sd0);
-        second_operand <= (square ? first_wide : second_wide) + (second_wide ^ {33{square}}) + 33'(square);
+        first_operand <= first_sum;
+        second_operand <= second_sum;
       end
     end
   end
