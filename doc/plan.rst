@@ -576,9 +576,23 @@ record to the last body's, divided by the bodies less one.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 272a5a8. The files under ``rtl/`` have not
-changed since, and the release run ``r1`` (runs/) was built from them.
+The RTL is frozen at commit 272a5a8, from which the release runs ``r1``
+and ``r2`` (runs/) were built.
 From now on an RTL change needs a reason from a report, a review or a
 failing test, and the commit that makes it names that reason. The outline
 at the freeze, 307.152 x 170.64 um (52,412 um²), is a sign-off goal
 (``die_area_um2`` in ``signoff/rbi.toml``).
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - fc89222
+     - the frame's two operand sums go through ``rbi_adder``
+     - sign-off setup report of run ``r1`` at SS: the worst path (-133 ps,
+       24 of 111 failing endpoints) is the operand add, mapped as a
+       20-stage carry chain
