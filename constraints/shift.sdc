@@ -57,7 +57,10 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # fields and the reset and request synchronizers). As in functional mode they
 # keep an upper bound and no hold check; the shift paths into scan inputs,
 # the lockup latch's among them, keep both checks.
-set shift_unused_data [get_pins */D]
+set shift_unused_data {}
+foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
+  if {[string match */D [get_full_name $pin]]} { lappend shift_unused_data $pin }
+}
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to $shift_unused_data
 set_false_path -hold -from [get_clocks apb_clk] -to $shift_unused_data ;# asynchronous in use, bounded above
 
