@@ -3,6 +3,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Unpacked arrays become one register per element here. The memory passes of
+# synth would otherwise merge elements into wider words named after the
+# first, and the sign-off comparison with the RTL then pairs the wrong
+# registers.
+yosys proc
+memory -nowiden -nordff
+
 # COARSE SYNTHESIS
 # Every unit keeps its own hierarchy, so lanes are not merged and cells keep
 # their unit's name. Arithmetic modules are flattened into their units
