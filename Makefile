@@ -34,7 +34,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
 ORFS = $(ORFS_AT)$(NUM_CORES)
 
-.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci clock-report memory-slack signoff clean-flow orfs-%
+.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci clock-report memory-slack signoff eco clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -123,6 +123,24 @@ signoff: setup
 	$(MAKE) clock-report
 	$(MAKE) memory-slack
 	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES)
+
+# ECO
+# make eco FLOW_VARIANT=V repairs the routed database of V into variant
+# V_eco, and make orfs-finish FLOW_VARIANT=V_eco then runs the final stage
+# alone. The earlier results are copied and touched in stage order,
+# clock_period.txt first because synthesis depends on it, so that make
+# rebuilds none of them.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
+ECO_ROUTE_THREADS ?= 8
+
+.PHONY: eco
+eco: setup
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(filter-out $(RESULTS)/5_route.% $(RESULTS)/6_%,$(wildcard $(RESULTS)/*)) $(ECO_RESULTS)/
+	cd $(ECO_RESULTS) && for file in clock_period.txt $$(ls | LC_ALL=C sort | grep -vx clock_period.txt); do touch $$file; sleep 0.01; done
+	ECO_SOURCE_DIR=$(RESULTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 clean-flow:
 	rm -rf $(WORK_HOME)
