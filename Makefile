@@ -34,7 +34,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
 ORFS = $(ORFS_AT)$(NUM_CORES)
 
-.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci clock-report memory-slack signoff eco clean-flow orfs-%
+.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report memory-slack signoff eco clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -95,9 +95,15 @@ scan-shift:
 early: global-place
 	signoff run signoff/rbi.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early -j $(NUM_CORES)
 
+# The simulation checks and the flow run side by side.
 ci:
 	$(MODEL_PYTHON) -m pytest -q tests/test_model.py
-	signoff run signoff/rbi.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
+	$(MAKE) --no-print-directory -j2 ci-simulation ci-flow
+
+ci-simulation:
+	signoff run signoff/rbi.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
+
+ci-flow:
 	$(MAKE) fourstate
 	$(MAKE) global-place
 	$(MAKE) early
