@@ -204,3 +204,44 @@ is clocked about 100 ps earlier, so the derates cost less; with the delay in
 front of a gate, the gate is clocked later together with its registers, and
 its enable check, the worst path type in the second trial, gains the same
 time. This tree has not been run through repair and routing yet.
+
+Run ``r2``
+----------
+
+Run ``r2`` rebuilt the tree of ``r1`` from its placement with the committed
+tree hooks of 0c66097 (gates sized to ICGx4, delay in front of the gates
+first, SRAM clock pins on the nearest register of their own clock net, not
+behind a gate). From the stage log (4_1_cts.log):
+
+.. code-block:: text
+
+   Clock gates sized to ICGx4: 135
+   Clock balance before: 21914 registers, min 473.6, p05 486.8, p50 537.0, p95 574.9, max 626.8 ps
+   Clock balance leaves round 4 (4 cells): 21914 registers, min 532.5, p05 545.8, p50 556.4, p95 593.7, max 617.4 ps
+   Clock balance: 580 delay cells inserted
+       final |  4 | 1190 | 108 | 0 | 106 | +0.0% | -86.510 | -38765.8 | -869.5 | 17 | u_frame/first_operand\[31\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 4470 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree and its repair
+     - ``r1``
+     - ``r2``
+   * - setup WNS / violating endpoints
+     - -124.8 ps / 132
+     - -86.5 ps / 17
+   * - hold buffers
+     - 7,082
+     - 4,470
+   * - delay cells from leaf balancing
+     - 1,842
+     - 580
+   * - stage time
+     - 49 min
+     - 35 min
+
+``make clock-report`` on the tree of ``r2`` (placement parasitics, M5
+wire estimate, SS) gave clk 532.6 to 617.5 ps over 21,914 registers (skew
+85 ps) and 543.3 to 602.4 ps over the 290 port registers (mean 573.1 ps);
+apb_clk 241.0 to 268.6 ps.
