@@ -103,12 +103,13 @@ ci:
 ci-simulation:
 	signoff run signoff/rbi.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 
+# The flow's own makefile does not take parallel jobs.
 ci-flow:
-	$(MAKE) fourstate
-	$(MAKE) global-place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift
+	$(MAKE) -j1 fourstate
+	$(MAKE) -j1 global-place
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 scan-shift
 
 # Insertion delay and skew after the tree, over all and over port registers
 clock-report: setup
