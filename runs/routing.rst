@@ -1,11 +1,14 @@
-Routing of the release run
-==========================
+Routing of the release runs
+===========================
+
+Run r1
+------
 
 Run ``r1`` is ``make signoff`` on a clean clone of commit 6b22af9 (the RTL
 of 272a5a8, the balanced tree of runs/clock_tree.rst) at 8 threads.
 
 Global route
-------------
+~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -18,7 +21,7 @@ The flow's repair after global routing took 41 minutes, left setup at
 -143 ps and closed hold with 1,292 more buffers.
 
 Detailed route
---------------
+~~~~~~~~~~~~~~
 
 The first attempt was stopped by the kernel at 90% of the first pass, at a
 peak of 49 GB on the 48 GB machine. A second, with glibc held to two memory
@@ -41,3 +44,27 @@ TNS of -3.3 ns (-42.7 ns at global routing).
 
 Not done: the routing was not repeated with the tree fixes of 49463a1 and
 23a61f2, and no ECO was run on the routed database.
+
+Run r2
+------
+
+Run ``r2`` starts from the placement of ``r1`` (the RTL of 272a5a8 and the
+same synthesis) and rebuilds the tree with the hooks of 0c66097
+(runs/clock_tree.rst), with scan port buffers and a 20% slew margin for
+the repair after global routing. Detailed routing runs at 12 threads.
+
+.. code-block:: text
+
+   M2   48.82%   M3   32.02%   M4   33.60%   M5   5.84%   M6   14.33%   M7   0.40%   Total 24.80%, no overflow
+   [INFO GRT-0018] Total wirelength: 1213775 um
+   final | 19 | 1749 | 188 | 1 | 231 | +0.0% | -105.238 | -39716.2 | -1244.0 | 18 | u_frame/first_operand\[31\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 1205 hold buffers.
+
+The repair after global routing took 55 minutes for the whole stage and
+left setup at -105 ps on 18 endpoints (TNS -1.2 ns), against -143 ps on
+396 endpoints in ``r1``.
+
+.. code-block:: text
+
+   Completing 100% with 33993 violations.
+   [INFO DRT-0267] cpu time = 04:46:53, elapsed time = 00:26:25, memory = 45380.44 (MB), peak = 45927.71 (MB)
