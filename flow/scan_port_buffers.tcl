@@ -13,19 +13,18 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL"} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  # The port keeps its net and name; the flop side moves to a new net.
   set name [string map {[ _ ] _} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $port_net setSigType SIGNAL
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block port_inner_$name]
+  $inner_net setSigType SIGNAL
+  foreach iterm $iterms { $iterm connect $inner_net }
   if {[$bterm getIoType] eq "INPUT"} {
-    # The port drives the buffer, which drives the old loads.
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    # The chain's last flop drives the buffer, which drives the port.
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
