@@ -168,12 +168,15 @@ Read slack
 The macro timing views are typical only and are derated by 10% in the
 constraints, so every figure here is an estimate.
 
-=======================  ===================  ======
-path kind                worst slack          run
-=======================  ===================  ======
-engine body-state read   not yet measured
-APB bank select          not yet measured
-=======================  ===================  ======
+=======================  ==================  ==================  ======
+path kind                worst setup (SS)    worst hold (SS/FF)  run
+=======================  ==================  ==================  ======
+engine read, any macro   +481.8 ps           +150.4 ps           r2
+APB bank select          +118.8 ps           +300.7 ps           r2
+=======================  ==================  ==================  ======
+
+The figures are the worst over the ten macros from ``make memory-slack``
+on the routed layout of run ``r2``, with the flow's own extraction.
 
 Floorplan
 ---------

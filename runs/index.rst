@@ -109,6 +109,26 @@ standard cells after synthesis, macros apart.
      - sign-off drc and lvs pass; router 1 violation before fill
      - as ``t4``; 7,082 + 1,292 hold buffers
      - :doc:`clock_tree`, :doc:`routing`
+   * - ``r2``, tree of 49463a1 on the placement of ``r1``
+     - 272a5a8, flow of 0c66097 (results of ``r1`` up to placement)
+     - routed, filled, GDS, full sign-off
+     - -86.6 routed (sign-off); -105 at global route
+     - -960
+     - FF -1.6 ps (3 endpoints)
+     - 0 (24.8% of resources, M7 0.4%)
+     - router 1 violation before fill; sign-off lvs pass, drc in a second run
+     - as ``t4``; 4,470 + 1,205 hold buffers
+     - :doc:`clock_tree`, :doc:`routing`
+   * - ``r3``, new synthesis with the frame's sums through the adder module
+     - fc89222, flow of 92f723a
+     - synthesis to global route (its repair still running at the time of writing)
+     - +0.01 after the tree; -19.7 during the repair after global route
+     - -73 at that point
+     - +0.97 ps after the tree, 66 hold buffers
+     - 0 (M7 0.5%), 1,221,810 um
+     - not run
+     - 141,278 / 26,866
+     - this table
 
 Run ``t3`` (the placement of ``t2`` with the new stitching) was stopped in
 the clock tree step's setup repair, which had run 40 minutes from an
@@ -118,3 +138,13 @@ registered a cycle ahead (the loop now uses 13 of 13 cycles) and the frame's
 first operand pair bypasses the operand adders. The engine's loop paths are
 at -6.4 ps and the worst path is the frame's operand add (-8.0 ps, eight
 endpoints).
+
+Run ``r2`` reused the results of ``r1`` up to placement, copied and
+touched in stage order, since nothing before the tree had changed. Its layer
+file for the GDS merge was copied too and named ``r1``'s LEF, so the first
+GDS lacked the routing; it was merged again from the same database. Run
+``r3`` is the first layout of the synthesis that keeps register arrays one
+register per element (92f723a) and of the frame's operand sums through the
+adder module (fc89222); it reached the global route's repair with its
+setup at -19.7 ps, against -105 ps in ``r2`` at the same step, and has not
+been routed.

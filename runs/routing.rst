@@ -68,3 +68,18 @@ left setup at -105 ps on 18 endpoints (TNS -1.2 ns), against -143 ps on
 
    Completing 100% with 33993 violations.
    [INFO DRT-0267] cpu time = 04:46:53, elapsed time = 00:26:25, memory = 45380.44 (MB), peak = 45927.71 (MB)
+   [INFO DRT-0199]   Number of violations = 7165.        (after the first optimization pass)
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0267] cpu time = 18:20:31, elapsed time = 01:43:54, memory = 44064.71 (MB), peak = 47671.66 (MB)
+
+At 12 threads the route took 1 hour 44 minutes against 2 hours 48 at 8 in
+``r1``, with the same peak memory (48 GB, with 17 GB of swap in use while
+another flow step was held). The one violation left is the same as in
+``r1``, a metal spacing marker on M4 at a pin of the constants macro
+``u_const/u_types/u_macro``.
+
+The flow's final report gave -86.6 ps (TNS -0.96 ns) at SS, and sign-off's
+extraction the same -86.6 ps on 19 endpoints. The first GDS of ``r2`` lacked
+the routing: its layer file had been copied from ``r1`` with the run's
+results and named ``r1``'s LEF, so the merge dropped every via with only a
+warning. After a new merge sign-off's lvs passed.
