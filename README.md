@@ -41,7 +41,7 @@ unless the row says otherwise.
 | coverage | 90% of lines and branches | pass, in CI | `r2` |
 | core clock | 943 ps at SS, routed | setup -86.6 ps on 19 endpoints, TNS -0.96 ns (the frame's operand add) | `r2`, func, SS |
 | hold at SS and FF | no violation | FF -1.6 ps on 3 endpoints (func and shift); SS met | `r2` |
-| clock tree | balanced branches | after the tree (estimate): clk 533 to 618 ps over all registers, 543 to 602 ps at port registers; apb_clk skew 28 ps; 4,470 hold buffers | `make clock-report`, `r2`; runs/clock_tree.rst |
+| clock tree | balanced branches; port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | sign-off clocks: port skew passes, slew up to 263 ps on 20 pins next to the SRAM clock pins; after the tree (estimate): clk 533 to 618 ps over all registers, 543 to 602 ps at port registers; apb_clk skew 28 ps; 4,470 hold buffers | `make clock-report`, `r2`; runs/clock_tree.rst |
 | slew | 320 ps at SS | 1 pin at 372 ps (was 21 in `r1`); every port buffered | sign-off electrical, `r2` |
 | size bar | at most 150,000 synthesized cells | 141,273 (26,846 um²) | synthesis of `r1` and `r2` |
 | outline | a goal from the freeze | 307.15 x 170.64 um | floorplan check |
@@ -73,8 +73,10 @@ unless the row says otherwise.
   the run's layer file was copied from `r1` and named `r1`'s LEF. The GDS
   was rebuilt (LVS then passes); drc on it runs separately (see
   runs/routing.rst).
-- Clocks: port-register skew and clock-pin slew at TT failed in `r1` (60 ps
-  against 47 ps, 71 ps against 60 ps); `r2` is not yet read.
+- Clocks: port-register skew now passes, but the clock-pin slew at TT is
+  up to 263 ps against 60 ps on 20 pins: the leaves on which the tree hook
+  hangs an SRAM clock pin drive the macro's pin and its long wire with no
+  buffer of their own. Each macro needs its own leaf buffer.
 - Hold at FF: -1.6 ps on 3 endpoints; the ECO stage (`make eco`) that
   should mend it is written but not proven: its incremental detailed route
   reran track assignment on the whole design and was stopped above 20 GB.
