@@ -121,10 +121,10 @@ standard cells after synthesis, macros apart.
      - :doc:`clock_tree`, :doc:`routing`
    * - ``r3``, new synthesis with the frame's sums through the adder module
      - fc89222, flow of 92f723a
-     - synthesis to global route (its repair still running at the time of writing)
-     - +0.01 after the tree; -19.7 during the repair after global route
-     - -73 at that point
-     - +0.97 ps after the tree, 66 hold buffers
+     - synthesis to global route with its repair
+     - +0.01 after the tree; -2.7 after global route (1 endpoint)
+     - -2.7
+     - +0.97 ps after the tree (66 buffers); -18.9 ps after global route (SRAM write data, 27 buffers)
      - 0 (M7 0.5%), 1,221,810 um
      - not run
      - 141,278 / 26,866
@@ -145,6 +145,6 @@ file for the GDS merge was copied too and named ``r1``'s LEF, so the first
 GDS lacked the routing; it was merged again from the same database. Run
 ``r3`` is the first layout of the synthesis that keeps register arrays one
 register per element (92f723a) and of the frame's operand sums through the
-adder module (fc89222); it reached the global route's repair with its
-setup at -19.7 ps, against -105 ps in ``r2`` at the same step, and has not
-been routed.
+adder module (fc89222); after global routing and its repair its setup
+was -2.7 ps on one endpoint, against -105 ps in ``r2`` at the same step,
+and hold -18.9 ps on SRAM write data inputs. It has not been routed.

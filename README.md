@@ -50,7 +50,7 @@ unless the row says otherwise.
 | four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` in CI |
 | routing | M1 to M7, reservation kept | no overflow (24.8% of resources); detailed route 1 violation left after 1 h 44 min at 12 threads | `r2`, runs/routing.rst |
 | LVS | clean | pass | sign-off lvs on the rebuilt GDS of `r2` |
-| DRC | clean | see Open | `r2` |
+| DRC | clean | pass (sign-off drc in a second run on the re-merged GDS) | `r2` |
 | static IR drop | 2.5% per rail | VDD 4.6%, VSS 7.4% (worst at the east constants macro) | sign-off ir, `r2` |
 | power | on the workload | sign-off power passes | `r2` |
 | memory read slack | positive | engine reads +481.8 ps or more, APB bank select +118.8 ps or more at SS | `make memory-slack`, `r2`; doc/memory_map.rst |
@@ -59,9 +59,10 @@ unless the row says otherwise.
 
 - Setup: -86.6 ps on the frame's operand add, which synthesis mapped as a
   20-stage carry chain. fc89222 routes both operand sums through the adder
-  module, which is mapped for speed; run `r3` (synthesis of 92f723a) takes
-  that change through placement, the tree and global routing, not yet
-  through detailed routing.
+  module, which is mapped for speed; run `r3` (synthesis of 92f723a) took
+  that change to global routing, where setup ended at -2.7 ps on one
+  endpoint (against -105 ps for `r2`) and hold at -18.9 ps on SRAM write
+  data inputs; it is not routed.
 - IR drop: 4.6% on VDD and 7.4% on VSS against 2.5%, worst at the
   constants macro at the east end of the macro row. The grid near the
   macros needs more straps or feed points.
@@ -70,9 +71,9 @@ unless the row says otherwise.
   8 undriven pins in the written netlist. The hook is fixed (later commit);
   the layout of `r2` was not rebuilt.
 - DRC: the full sign-off run of `r2` read a GDS without routing, because
-  the run's layer file was copied from `r1` and named `r1`'s LEF. The GDS
-  was rebuilt (LVS then passes); drc on it runs separately (see
-  runs/routing.rst).
+  the run's layer file was copied from `r1` and named `r1`'s LEF. On the
+  re-merged GDS a second run (`--only lvs,drc`) passed both; the full run's
+  own drc and lvs items stand as failed (runs/routing.rst).
 - Clocks: port-register skew now passes, but the clock-pin slew at TT is
   up to 263 ps against 60 ps on 20 pins: the leaves on which the tree hook
   hangs an SRAM clock pin drive the macro's pin and its long wire with no
