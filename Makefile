@@ -129,7 +129,7 @@ signoff: setup
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
 	$(MAKE) memory-slack
-	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES)
+	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES) --record
 
 # ECO
 # make eco FLOW_VARIANT=V repairs the routed database of V into variant
