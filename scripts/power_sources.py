@@ -1,21 +1,21 @@
 #!/usr/bin/env python3
 """Writes the feed points of the power grid for signoff/rbi.toml.
 
-The block's supply pins are its M9 straps (flow/pdn.tcl): 1.6 um wide,
-21.6 um apart for each net, VDD and VSS straps 10.8 um apart. The tile's
+The block's supply pins are its M9 straps (flow/pdn.tcl): 2.0 um wide,
+20.4 um apart for each net, VDD and VSS straps 10.2 um apart. The tile's
 own grid above them is modelled as bumps on each strap of a net, one every
 43.2 um up the strap, with the rows of neighbouring straps of that net
-offset by half of that, so that a rail's bumps are 30.5 um from their
+offset by half of that, so that a rail's bumps are 29.7 um from their
 nearest neighbours. Each bump is one feed point at its centre on the strap.
 
 Usage: python3 scripts/power_sources.py  (prints the [power] sources lines)
 """
 
 DIE_HEIGHT = 170.64          # outline height in um (flow/floorplan.tcl, run t4)
-STRAP_COUNT = 14             # M9 straps of each net across the outline
-STRAP_PITCH = 21.6           # same-net strap pitch
-VSS_FIRST = 3.36 + 0.8       # centre of the first VSS strap
-VDD_FIRST = 14.16 + 0.8      # centre of the first VDD strap
+STRAP_COUNT = 15             # M9 straps of each net across the outline
+STRAP_PITCH = 20.4           # same-net strap pitch
+VSS_FIRST = 3.676 + 1.0      # centre of the first VSS strap (pdngen's, trial on run r2)
+VDD_FIRST = 13.876 + 1.0     # centre of the first VDD strap
 BUMP_PITCH = 43.2            # bump pitch of one rail, both ways
 
 
