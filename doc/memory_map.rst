@@ -171,12 +171,17 @@ constraints, so every figure here is an estimate.
 =======================  ==================  ==================  ======
 path kind                worst setup (SS)    worst hold (SS/FF)  run
 =======================  ==================  ==================  ======
-engine read, any macro   +481.8 ps           +150.4 ps           r2
-APB bank select          +118.8 ps           +300.7 ps           r2
+engine read, any macro   +476.8 ps           +89.6 ps            r4
+APB bank select          +71.2 ps            +235.7 ps           r4
 =======================  ==================  ==================  ======
 
 The figures are the worst over the ten macros from ``make memory-slack``
-on the routed layout of run ``r2``, with the flow's own extraction.
+on the routed layout of run ``r4``, with the flow's own extraction. In
+``r2`` they were +481.8 and +150.4 ps for engine reads and +118.8 and
++300.7 ps for the APB bank select; in ``r4`` each macro has a clock buffer
+of its own and the constants macros are clocked up to 90 ps after the
+register median, which takes that much from the APB bank select's setup
+margin.
 
 Floorplan
 ---------

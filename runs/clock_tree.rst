@@ -245,3 +245,44 @@ behind a gate). From the stage log (4_1_cts.log):
 wire estimate, SS) gave clk 532.6 to 617.5 ps over 21,914 registers (skew
 85 ps) and 543.3 to 602.4 ps over the 290 port registers (mean 573.1 ps);
 apb_clk 241.0 to 268.6 ps.
+
+Run r4
+------
+
+Run ``r4`` takes the placement of ``r3`` (synthesis of 92f723a, RTL of
+fc89222) through the tree with the hook of e1465dd: each SRAM clock pin gets
+a buffer of its own, a twin of the leaf driver of the nearest register on
+the same clock, hung after leaf balancing. In ``r3`` the macro pins hung on
+register leaves directly, up to 50 um of wire from the leaf driver; at
+global route the flow's report showed 616 ps of slew and 247 ps of wire
+delay at ``u_store_pos/u_bank_hi/u_macro/clk`` and a worst setup path of
+-175.7 ps through six hold buffers on that macro's write data.
+
+.. code-block:: text
+
+   Clock balance before: 21908 registers, min 500.3, p05 522.8, p50 556.2, p95 587.9, max 622.9 ps
+   Clock balance leaves round 5 (20 cells): 21908 registers, min 559.1, p05 567.5, p50 577.0, p95 598.5, max 622.5 ps
+   Clock balance: 767 delay cells inserted (BUFx2_ASAP7_75t_L 721 HB1xp67_ASAP7_75t_L 46)
+   SRAM clock: u_const/u_frames/u_macro on clkbuf_sram_0, twin of clkbuf_leaf_34_clk_regs
+   ... (ten in all; six of them twin clkbuf_leaf_26_clk_regs)
+   final |  5 | 1019 |  85 | 0 | 73 | +0.0% | 0.077 | -38394.9 | 0.0 | 0 | (setup)
+   final | 61 |  140 |   0 | +2.2% | 4.569 | 0.000 | (hold)
+   [INFO RSZ-0032] Inserted 140 hold buffers.
+
+Setup after the tree met (+0.08 ps) and hold took 140 buffers, against
+4,470 in ``r2``. A timing session of our own on the tree's database
+(placement parasitics, M5 clock wire estimate, SS) put the ten SRAM clock
+pins at 611 to 667 ps with 25 ps of slew; the two constants macros are the
+late ones (667 ps). ``make clock-report`` on the same database:
+
+.. code-block:: text
+
+   clk      all registers     21908 registers, insertion  559.2 to  657.0 ps, mean  580.7 ps, skew   97.8 ps
+   clk      port registers      290 registers, insertion  562.8 to  622.5 ps, mean  594.4 ps, skew   59.7 ps
+   apb_clk  all registers        93 registers, insertion  263.8 to  275.1 ps, mean  270.1 ps, skew   11.3 ps
+   apb_clk  port registers       81 registers, insertion  263.8 to  273.1 ps, mean  270.1 ps, skew    9.3 ps
+
+The stage took 37 minutes. Six macros share one leaf's input net, so that
+net's wire runs along most of the macro row; a twin of the nearest leaf
+driver rather than of the nearest register's driver would shorten it (not
+tried).

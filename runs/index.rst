@@ -129,6 +129,16 @@ standard cells after synthesis, macros apart.
      - not run
      - 141,278 / 26,866
      - this table
+   * - ``r4``, a clock buffer for each SRAM, on the placement of ``r3``
+     - fc89222, flow of e1465dd (results of ``r3`` up to placement)
+     - routed, filled, GDS, full sign-off (``make signoff``)
+     - -35.7 routed (sign-off, 87 endpoints); -14.4 at global route
+     - -1,299
+     - FF -1.4 ps (1 endpoint, an SRAM chip enable)
+     - 0 (24.9% of resources, M7 0.47%), 1,219,220 um
+     - router 1 violation before fill; sign-off drc and lvs pass
+     - 141,278 / 26,866; 140 + 360 hold buffers
+     - :doc:`clock_tree`, :doc:`routing`, :doc:`power_grid`
 
 Run ``t3`` (the placement of ``t2`` with the new stitching) was stopped in
 the clock tree step's setup repair, which had run 40 minutes from an
@@ -146,5 +156,13 @@ GDS lacked the routing; it was merged again from the same database. Run
 ``r3`` is the first layout of the synthesis that keeps register arrays one
 register per element (92f723a) and of the frame's operand sums through the
 adder module (fc89222); after global routing and its repair its setup
-was -2.7 ps on one endpoint, against -105 ps in ``r2`` at the same step,
-and hold -18.9 ps on SRAM write data inputs. It has not been routed.
+was -2.7 ps on one endpoint in the repair's own view, against -105 ps in
+``r2`` at the same step, and hold -18.9 ps on SRAM write data inputs. The
+flow's report after that stage, read later, gave -175.7 ps on an SRAM write
+whose clock pin hung 50 um of wire from its leaf driver; the row above
+gives the repair's figure. It has not been routed. Run ``r4`` reused its
+results up to placement.
+
+runs/signoff.csv is generated: ``signoff run ... --record``, which ``make
+signoff`` passes, writes the figures of the run that it judged there. The
+committed file holds those of run ``r4``.

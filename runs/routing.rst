@@ -83,3 +83,51 @@ extraction the same -86.6 ps on 19 endpoints. The first GDS of ``r2`` lacked
 the routing: its layer file had been copied from ``r1`` with the run's
 results and named ``r1``'s LEF, so the merge dropped every via with only a
 warning. After a new merge sign-off's lvs passed.
+
+Run r4
+------
+
+Run ``r4`` takes the placement of ``r3`` (RTL of fc89222, synthesis of
+92f723a) through the tree hook of e1465dd (runs/clock_tree.rst), global
+route with the repair after it, and detailed route at 12 threads, by
+``make orfs-cts FLOW_VARIANT=r4`` and ``make signoff FLOW_VARIANT=r4``.
+
+.. code-block:: text
+
+   M2   49.39%   M3   31.60%   M4   33.45%   M5   6.09%   M6   15.03%   M7   0.47%   Total 24.90%, no overflow
+   [INFO GRT-0018] Total wirelength: 1219220 um
+   final | 5 | 1823 | 165 | 3 | 219 | +0.1% | -2.444 | -38874.5 | -2.4 | 1 | u_rotate/dot_saved_held\[166\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 360 hold buffers.
+
+The stage took 48 minutes and left setup at -2.4 ps on one endpoint in the
+repair's own view; the flow's report after it read -14.4 ps (TNS -0.16 ns).
+In ``r3``, whose SRAM clock pins hung on register leaves, the same report
+read -175.7 ps on an SRAM write (the repair's own figure was -2.7 ps, which
+runs/index.rst gave for ``r3``).
+
+.. code-block:: text
+
+   Completing 100% with 34201 violations.
+   [INFO DRT-0199]   Number of violations = 49155.      (after the first pass)
+   [INFO DRT-0199]   Number of violations = 7103.       (after the first optimization pass)
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0267] cpu time = 17:21:05, elapsed time = 01:38:20, memory = 43881.42 (MB), peak = 47782.77 (MB)
+
+Detailed routing took 1 hour 46 minutes for the stage (48.9 GB peak, with
+up to 12 GB of swap in use while trial drop analyses ran beside it). The one
+marker left is the M4 spacing marker at pin ``acc_rdata[512]`` of
+``u_const/u_types/u_macro``, as in ``r1`` and ``r2``; it lies at the
+macro's top-left corner, where the site-frame macro stands on it with no
+gap.
+
+The flow's final report read -35.7 ps (TNS -1.30 ns) at SS, and sign-off's
+extraction the same -35.7 ps on 87 endpoints, with hold at FF -1.4 ps on
+one endpoint. Sign-off found 82 pins over the slew limit at SS after
+extraction (worst 389 ps), where the repair after global routing, with a
+20% margin on estimated wires, had found none left.
+
+The first attempt at this route was stopped by hand within minutes: an edit
+of flow/pdn.tcl during the run, undone by ``git checkout``, left the file
+newer than the grid stage's results, and the flow's makefile began the grid
+and placement again. The results were touched in stage order and the route
+started again.

@@ -6,6 +6,7 @@ import odb
 
 # Usage: openroad -python -no_init -exit scripts/draw_placement.py PLACED.odb OUT.png WIDTH_PIXELS
 # Standard cells are coloured by the unit at the top of their instance name, macros dark grey.
+# Filler and tap cells (physical-only masters) are left white.
 
 UNITS = {"u_rotate": (150, 150, 150), "u_kick": (247, 129, 191), "u_drift": (200, 200, 0),
          "u_frame": (166, 86, 40), "u_buffer": (100, 60, 200), "u_seq": (0, 100, 0),
@@ -37,7 +38,10 @@ def fill(inst, colour):
 
 
 # CELLS, THEN MACROS ON TOP
+PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
 for inst in block.getInsts():
+    if inst.getMaster().getName().startswith(PHYSICAL_ONLY):
+        continue
     if not inst.getMaster().isBlock():
         name = inst.getName().replace("\\", "")
         unit = next((prefix for prefix in UNITS if name.startswith(prefix)), None)

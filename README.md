@@ -12,81 +12,89 @@ scan, placement and clock hooks.
 
 ![Placement](doc/placed.png)
 
-Placement of the release run `r1` (commit 6b22af9, RTL of 272a5a8) after
-global routing, drawn by `scripts/draw_placement.py`. Macros are dark grey
-along the north edge; the rotation engine lies under and east of them, the
-reduce lanes in the south-west, the rebuild lanes and the output in the
-south-east. Run `r2` keeps this placement.
+Placement of the release run `r4` (RTL of fc89222, synthesis of 92f723a,
+flow of e1465dd) on its routed database, drawn by
+`scripts/draw_placement.py`; filler and tap cells are left white. Macros
+are dark grey along the north edge; the rotation engine lies under and east
+of them, the reduce lanes in the south-west, the rebuild lanes and the
+output in the south-east.
 
-**The block is not signed off.** The release run `r2` (placement of `r1`,
-tree, routing and GDS with the flow of 0c66097) went through the full
-`signoff run` in both modes; the run had not printed its verdict when this
-was written. Setup misses by 87 ps on 19 endpoints, the static IR drop is
-over its limit, and a few smaller misses remain (below and in
-signoff/pending). The RTL is frozen at 272a5a8 (doc/plan.rst, RTL freeze),
-with one change since, for timing (fc89222), which `r2` does not contain.
+**The block is not signed off.** The release run `r4` took the placement
+of `r3` through the tree (`make orfs-cts`), then `make signoff
+FLOW_VARIANT=r4` routed it, wrote the GDS, ran our own checks and the full
+`signoff run` in both modes, and recorded its figures in runs/signoff.csv.
+The verdict was SIGNOFF FAIL: routing fails on one marker; structure and
+drc found nothing in the layout but failed because their rows in
+signoff/pending, written for `r2`, no longer applied (those rows are now
+removed). Setup misses by 35.7 ps on 87 endpoints, hold
+at FF by 1.4 ps on one SRAM enable, 82 pins are over the slew limit, 34
+clock pins over the clock slew limit at TT, and the static IR drop is over
+its limit (below and in signoff/pending). The RTL is frozen at 272a5a8
+(doc/plan.rst, RTL freeze), with one change since, for timing (fc89222),
+which `r4` contains.
 
 ## Targets and results
 
-Figures are from the sign-off of run `r2` (`signoff run signoff/rbi.toml
--D variant=r2`, flow of 0c66097, sign-off configuration of this commit)
-unless the row says otherwise.
+Figures are from the sign-off of run `r4` (`make signoff FLOW_VARIANT=r4`:
+flow of e1465dd on the placement of `r3`, sign-off configuration of e1465dd
+without the `[[retimed]]` entry; its feed points are those of `r4`'s grid)
+unless the row says otherwise. The power
+grid of this commit is newer than `r4`'s (see IR drop).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 20 cycles a body | 20.00 | bench `+test=workload` (RTL) |
-| bench runs | all pass | RTL 14 of 14; final netlist 20 of 20 (gatesim) | sign-off bench, gatesim, `r2` |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass (84 of 68,663 RTL points rest on random cycles) | `r2` |
-| mutants | sign-off's bars | pass; survivors 14 (`u_const.type_enable`), 22, control 97 | `r2` |
-| coverage | 90% of lines and branches | pass, in CI | `r2` |
-| core clock | 943 ps at SS, routed | setup -86.6 ps on 19 endpoints, TNS -0.96 ns (the frame's operand add) | `r2`, func, SS |
-| hold at SS and FF | no violation | FF -1.6 ps on 3 endpoints (func and shift); SS met | `r2` |
-| clock tree | balanced branches; port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | sign-off clocks: port skew passes, slew up to 263 ps on 20 pins next to the SRAM clock pins; after the tree (estimate): clk 533 to 618 ps over all registers, 543 to 602 ps at port registers; apb_clk skew 28 ps; 4,470 hold buffers | `make clock-report`, `r2`; runs/clock_tree.rst |
-| slew | 320 ps at SS | 1 pin at 372 ps (was 21 in `r1`); every port buffered | sign-off electrical, `r2` |
-| size bar | at most 150,000 synthesized cells | 141,273 (26,846 um²) | synthesis of `r1` and `r2` |
+| bench runs | all pass | RTL 14 of 14; final netlist 20 of 20 (gatesim) | sign-off bench, gatesim, `r4` |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass (84 of 68,345 RTL points rest on random cycles) | `r4` |
+| mutants | sign-off's bars | pass; survivors 14 (`u_const.type_enable`), 22, control 97 | `r4` |
+| coverage | 90% of lines and branches | pass, in CI | `r4` |
+| core clock | 943 ps at SS, routed | setup -35.7 ps on 87 endpoints, TNS -1.30 ns (the site input's read pointer into a reduce lane) | `r4`, func, SS |
+| hold at SS and FF | no violation | FF -1.4 ps on 1 endpoint (an SRAM chip enable), func and shift; SS met | `r4` |
+| clock tree | balanced branches; port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | sign-off clocks: port skew passes, clock-pin slew at TT up to 93.6 ps on 34 of 22,001 pins; after the tree (estimate): clk 559 to 657 ps over all registers, 563 to 623 ps at port registers, SRAM clock pins 611 to 667 ps; apb_clk skew 11 ps; 140 hold buffers | `make clock-report`, `r4`; runs/clock_tree.rst |
+| slew | 320 ps at SS | 82 pins over, worst 389 ps (site input selects, one rebuild lane, two clones) | sign-off electrical, `r4` |
+| size bar | at most 150,000 synthesized cells | 141,268 (sign-off size); 24,620 um² of cells after routing | `r4` |
 | outline | a goal from the freeze | 307.15 x 170.64 um | floorplan check |
-| M7 reservation | a third of the tracks | global route M7 0.4% | `r2`, runs/routing.rst |
-| scan | eight chains | eight chains of 2,749 to 2,750 flops, one lockup latch; shift simulation passes | `make scan-shift` in CI |
-| four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` in CI |
-| routing | M1 to M7, reservation kept | no overflow (24.8% of resources); detailed route 1 violation left after 1 h 44 min at 12 threads | `r2`, runs/routing.rst |
-| LVS | clean | pass | sign-off lvs on the rebuilt GDS of `r2` |
-| DRC | clean | pass (sign-off drc in a second run on the re-merged GDS) | `r2` |
-| static IR drop | 2.5% per rail | VDD 4.6%, VSS 7.4% (worst at the east constants macro) | sign-off ir, `r2` |
-| power | on the workload | sign-off power passes | `r2` |
-| memory read slack | positive | engine reads +481.8 ps or more, APB bank select +118.8 ps or more at SS | `make memory-slack`, `r2`; doc/memory_map.rst |
+| M7 reservation | a third of the tracks | global route M7 0.47% | `r4`, runs/routing.rst |
+| scan | eight chains | eight chains of 2,749 to 2,750 flops, one lockup latch; shift simulation passes | `make scan-shift`, `r4` and CI |
+| four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate`, `r4` and CI |
+| routing | M1 to M7, reservation kept | no overflow (24.9% of resources); detailed route 1 violation left after 1 h 46 min at 12 threads; sign-off routing: that one M4 spacing marker, at a macro corner | `r4`, runs/routing.rst |
+| LVS | clean | pass | `r4` |
+| DRC | clean | pass | `r4` |
+| static IR drop | 2.5% per rail | VDD 4.6%, VSS 7.4% (worst at the east constants macro) with `r4`'s grid; the grid of this commit gave 1.4% and 2.4% on `r2`'s layout, not yet routed | sign-off ir, `r4`; runs/power_grid.rst |
+| power | on the workload | 66.8 mW at TT (sign-off power passes) | `r4` |
+| memory read slack | positive | engine reads +476.8 ps or more, APB bank select +71.2 ps or more at SS | `make memory-slack`, `r4`; doc/memory_map.rst |
 
 ## Open
 
-- Setup: -86.6 ps on the frame's operand add, which synthesis mapped as a
-  20-stage carry chain. fc89222 routes both operand sums through the adder
-  module, which is mapped for speed; run `r3` (synthesis of 92f723a) took
-  that change to global routing, where setup ended at -2.7 ps on one
-  endpoint (against -105 ps for `r2`) and hold at -18.9 ps on SRAM write
-  data inputs; it is not routed.
-- IR drop: 4.6% on VDD and 7.4% on VSS against 2.5%, worst at the
-  constants macro at the east end of the macro row. The grid near the
-  macros needs more straps or feed points.
-- Scan port buffers (0c66097) left the old net of each scan input named
-  after its port, so sign-off's structure check sees 8 fighting drivers and
-  8 undriven pins in the written netlist. The hook is fixed (later commit);
-  the layout of `r2` was not rebuilt.
-- DRC: the full sign-off run of `r2` read a GDS without routing, because
-  the run's layer file was copied from `r1` and named `r1`'s LEF. On the
-  re-merged GDS a second run (`--only lvs,drc`) passed both; the full run's
-  own drc and lvs items stand as failed (runs/routing.rst).
-- Clocks: port-register skew now passes, but the clock-pin slew at TT is
-  up to 263 ps against 60 ps on 20 pins: the leaves on which the tree hook
-  hangs an SRAM clock pin drive the macro's pin and its long wire with no
-  buffer of their own. Each macro needs its own leaf buffer.
-- Hold at FF: -1.6 ps on 3 endpoints; the ECO stage (`make eco`) that
-  should mend it is written but not proven: its incremental detailed route
-  reran track assignment on the whole design and was stopped above 20 GB.
+- Setup: -35.7 ps on 87 endpoints (TNS -1.30 ns), worst from
+  `u_site_in/read_pointer[2]` into a reduce lane's lever register; hold at
+  FF -1.4 ps on `u_store_mom/u_bank_hi/u_macro/ce_in`. The repair after
+  global routing had left -2.4 ps on one endpoint. An ECO on the routed
+  database (`make eco FLOW_VARIANT=r4`) was started after the sign-off; it
+  has no result here.
+- Slew: 82 pins over 320 ps at SS after extraction (worst 389 ps), most on
+  the site input's read-pointer selects and in rebuild lane 0; the repair
+  after global routing saw them under its 20% margin on estimated wires.
+  The ECO's own repair, on Steiner estimates, found 2.
+- Clocks: clock-pin slew at TT up to 93.6 ps against 60 ps on 34 pins (was
+  263 ps on 20 pins next to the SRAM clock pins in `r2`, now mended by a
+  clock buffer for each SRAM). Six SRAMs share one leaf's input net, which
+  runs along most of the macro row.
+- IR drop: `r4` keeps the grid of `r2` (4.6% VDD, 7.4% VSS, worst at the
+  east constants macro). The grid of this commit (denser M5 and M8, wider
+  M8 and M9, M9 straps of both nets over both edges) was judged by
+  rebuilding the grid on `r2`'s routed layout: 1.37% and 2.43%
+  (runs/power_grid.rst). It has not been placed, routed or checked for drc.
+- Routing: the one marker that detailed routing leaves (M4 spacing at pin
+  `acc_rdata[512]` of `u_const/u_types/u_macro`, in `r1`, `r2` and `r4`)
+  lies at the macro's top-left corner, where the site-frame macro stands on
+  it with no gap; the column needs a gap (floorplan, not changed).
 - Detailed routing needs about 48 GB; the runs used a 32 GB swap file on
   the build disk (not part of the repository).
-- Size: 141,273 synthesized cells pass the bar of 150,000 but are 2.8 times
+- Size: 141,278 synthesized cells pass the bar of 150,000 but are 2.8 times
   the plan's estimate (runs/synthesis.rst). `SITE_LANES` stays 2.
-- The macros' clocks are not gated when idle, as the plan intends; they
-  rely on their chip enables.
+- The macros' clocks are not gated when idle; they rely on their chip
+  enables.
 - Mutant survivors: `u_const.type_enable` stuck at 1 (idle reads whose data
   no output uses), the reset value of `u_regs.rsp_valid` (ignored while its
   pending flag is low), and bit 15 of one engine update tree stuck at 0
@@ -94,8 +102,9 @@ unless the row says otherwise.
 - Specification against RTL (doc/memory_map.rst): the engine's body-state
   read has no bank select, only a load enable; an APB write takes five core
   cycles, not two. Both are hidden by the crossing and change no result.
-- The `[[retimed]]` entry in signoff/rbi.toml serves only the older
-  synthesis of `r2`; it goes once a layout of the newer synthesis is judged.
+- The ECO stage (`make eco`) is written; its incremental detailed route
+  reran track assignment on the whole design in `r1` and was stopped above
+  20 GB, so it is not proven.
 
 signoff/pending lists each miss that a check sees, with its figure. The
 block is flat, so flat timing across levels does not apply.
