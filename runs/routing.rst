@@ -131,3 +131,28 @@ of flow/pdn.tcl during the run, undone by ``git checkout``, left the file
 newer than the grid stage's results, and the flow's makefile began the grid
 and placement again. The results were touched in stage order and the route
 started again.
+
+ECO trial on r4
+~~~~~~~~~~~~~~~
+
+``make eco FLOW_VARIANT=r4 ECO_ROUTE_THREADS=4`` ran after the sign-off of
+``r4``. Its extraction agreed with sign-off (-35.7 ps, hold -1.4 ps, the
+same slew pins). Its repair, on that extraction:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 2 slew violations.                 (repair_design, Steiner estimates)
+   final | 0 | 9 | 0 | 0 | 6 | +0.0% | 0.173 | -37394.2 | 0.0 | 0 | u_rotate/x_digits\[34\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 9 instances: 0 up, 0 up match, 0 down, 9 VT
+   [INFO RSZ-0032] Inserted 204 hold buffers.                 (to the 10 ps hold margin)
+   [INFO FLW-0901] ECO: 364 cells added, 9 resized, 0 removed, 764 nets to reroute.
+
+Setup met with nine threshold-voltage swaps, which change no footprint and
+need no new routing. The 204 hold buffers, most of them for the 10 ps
+margin rather than for a miss, sent 764 nets to detailed routing, which
+again took on the whole design: 47 GB at four threads, 20% through its
+first pass after 20 minutes, and it was stopped to keep the machine for
+the other runs. Its repair_design, on Steiner estimates, saw 2 of the 82
+slew pins. Next: the swaps alone on the routed database, the one hold miss
+and the slew pins with a few buffers and only their nets rerouted, and
+repair_design on the extracted wires.

@@ -69,9 +69,11 @@ grid of this commit is newer than `r4`'s (see IR drop).
 - Setup: -35.7 ps on 87 endpoints (TNS -1.30 ns), worst from
   `u_site_in/read_pointer[2]` into a reduce lane's lever register; hold at
   FF -1.4 ps on `u_store_mom/u_bank_hi/u_macro/ce_in`. The repair after
-  global routing had left -2.4 ps on one endpoint. An ECO on the routed
-  database (`make eco FLOW_VARIANT=r4`) was started after the sign-off; it
-  has no result here.
+  global routing had left -2.4 ps on one endpoint. A trial of the ECO stage
+  on `r4`'s routed database met setup with nine threshold-voltage swaps (no
+  new routing needed) but added 204 hold buffers for the 10 ps margin, and
+  its detailed route took on the whole design again (47 GB) and was
+  stopped; see runs/routing.rst.
 - Slew: 82 pins over 320 ps at SS after extraction (worst 389 ps), most on
   the site input's read-pointer selects and in rebuild lane 0; the repair
   after global routing saw them under its 20% margin on estimated wires.
@@ -102,9 +104,9 @@ grid of this commit is newer than `r4`'s (see IR drop).
 - Specification against RTL (doc/memory_map.rst): the engine's body-state
   read has no bank select, only a load enable; an APB write takes five core
   cycles, not two. Both are hidden by the crossing and change no result.
-- The ECO stage (`make eco`) is written; its incremental detailed route
-  reran track assignment on the whole design in `r1` and was stopped above
-  20 GB, so it is not proven.
+- The ECO stage (`make eco`) is written; its detailed route reran the
+  whole design in `r1` and again in `r4`, and was stopped both times, so
+  it is not proven.
 
 signoff/pending lists each miss that a check sees, with its figure. The
 block is flat, so flat timing across levels does not apply.
