@@ -91,7 +91,12 @@ The trials g3 to g5 had their M9 pattern 0.8 um east of the adopted
 script's, which computes the offset from the outline (VSS straps from
 4.7 um, against 5.5 um in the trials).
 
-Not done: the grid of g4 has not been through placement, routing, drc or
-lvs, and its drop of 2.43% on VSS at the east macro leaves 0.5 mV of margin
+A clean clone of 2e16315 ran ``make global-place``, ``make
+check-floorplan`` and ``make early`` with the adopted grid: pdngen built it
+(2,562 via stacks from M6 to M8), and the floorplan check and the early
+sign-off items (placement, exceptions, constrained, sdc) passed.
+
+Not done: the grid of g4 has not been through detailed placement, the tree,
+routing, drc or lvs, and its drop of 2.43% on VSS at the east macro leaves 0.5 mV of margin
 on ``r2``'s cell powers. Run ``r4`` was placed before the change and keeps
 the grid of ``r2``.
