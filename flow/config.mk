@@ -47,6 +47,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_HOOKS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
+# Space between the site-frame and type-constant macros of the north-east
+# column, one 2.16 um step (flow/macros.tcl)
+export RBI_COLUMN_GAP = 2.16
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PRE_PDN_TCL = $(FLOW_HOOKS)/reserve_m7.tcl

@@ -1,17 +1,9 @@
-# SRAM CLOCKS OFF THE TREE
-# The tree builder puts macros on a tree of their own and clocks them early.
-# Their clock pins are taken off before the tree is built and hung on the
-# register tree afterwards. The original clock net of each is remembered.
-set ::sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  lappend ::sram_clocks [$inst getName] [$net getName]
-  $pin disconnect
-}
-puts "Clock pins of [expr {[llength $::sram_clocks] / 2}] SRAMs taken off the tree."
+# SRAM CLOCKS
+# Each SRAM is clocked through a clock gate of its own in its wrapper, which
+# the chip enable opens (rtl/rbi_sram_256x64.sv). The gate is a sink of the
+# register tree like any other clock gate, and placement puts it beside the
+# macro's clock pin, so each macro has its own short branch from a register
+# leaf and no macro tree of its own.
 
 # The platform estimates clock wires at the signal average. The tree is
 # routed on M5 and above, so it is estimated with M5.

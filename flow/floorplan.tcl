@@ -1,13 +1,14 @@
-# OUTLINE FROM THE SYNTHESIZED AREA
-# The core is sized for the starting utilization, standard cells and macros
-# together, in an outline of 1.8 to 1. Its height is a whole number of 2.16 um
-# steps, which are both eight rows and 45 M4 tracks, so macros flush with the
-# north edge have their M4 pins on tracks. Its width is whole sites.
-set utilization 0.53
-set aspect 1.8
+# FIXED OUTLINE
+# The outline was sized at the RTL freeze for 53% starting utilization,
+# standard cells and macros together, at 1.8 to 1, and is fixed from then on:
+# 307.152 x 170.64 um. The core keeps a margin of 2.16 um, so its height is 77
+# steps of 2.16 um (eight rows and 45 M4 tracks each; macros flush with the
+# north edge have their M4 pins on tracks) and its width 5,608 sites. The
+# starting utilization that the netlist gives is reported here and judged by
+# the floorplan check.
+set die_width 307.152
+set die_height 170.64
 set margin 2.16
-set step 2.16
-set site_width 0.054
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,23 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Solve aspect * (H + 2m) - 2m = W with W * H = target for the core height.
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
-set height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $target)) / (2.0 * $aspect)}]
-# Of the two heights on whole steps, take the one nearer the utilization.
-set best ""
-foreach steps [list [expr {floor($height / $step)}] [expr {ceil($height / $step)}]] {
-  set core_height [expr {$step * $steps}]
-  set width [expr {$aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin}]
-  set core_width [expr {$site_width * round($width / $site_width)}]
-  set error [expr {abs(($cell_area + $macro_area) / ($core_width * $core_height) - $utilization)}]
-  if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $core_width $core_height] }
-}
-lassign $best error core_width core_height
-
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -60,8 +60,14 @@ if {$column_x - $row_end < $channel} {
   utl::error FLW 502 "The core is too narrow for the macro row: [format %.3f [expr {$column_x - $row_end}]] um before the column."
 }
 place_macro -macro_name [$frames getName] -location [list $column_x [expr {$core_top - $frames_height}]] -orientation R0
+# The two macros of the column stand one 2.16 um step apart. Abutting (runs
+# r1, r2 and r4), the router left an M4 spacing marker at the type macro's
+# top-left pin, whose wire had no room beside the site-frame macro's corner.
+# A whole step keeps the type macro's M4 pins on tracks and its rows aligned,
+# and is many M4 pitches (0.048 um) wide; with the 1.08 um halos it holds no row.
+set column_gap $::env(RBI_COLUMN_GAP)
 place_macro -macro_name [$types getName] \
-  -location [list $column_x [expr {$core_top - $frames_height - $types_height}]] -orientation R0
+  -location [list $column_x [expr {$core_top - $frames_height - $column_gap - $types_height}]] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

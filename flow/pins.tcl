@@ -69,7 +69,7 @@ place_side [concat site_valid site_ready [port_bits {site_data*}]] 0 {M4 M6} \
   [expr {$core_bottom + $clearance}] $west_top $pin_length
 
 # POSITIONS, EAST
-set east_top [expr {$core_top - $store_height - $types_height - $clearance}]
+set east_top [expr {$core_top - $store_height - $::env(RBI_COLUMN_GAP) - $types_height - $clearance}]
 place_side [concat pos_valid pos_ready [port_bits {pos_data*}]] $die_width {M4 M6} \
   [expr {$core_bottom + $clearance}] $east_top $pin_length
 

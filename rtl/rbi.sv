@@ -379,6 +379,7 @@ module rbi (
   ) u_store_ori (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .read_request   (orientation_read),
     .read_address   (state_address),
     .read_data      (orientation_data),
@@ -400,6 +401,7 @@ module rbi (
   ) u_store_mom (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .read_request   (momentum_read),
     .read_address   (state_address),
     .read_data      (momentum_data),
@@ -421,6 +423,7 @@ module rbi (
   ) u_store_pos (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .read_request   (position_read),
     .read_address   (position_address),
     .read_data      (position_data),
@@ -442,6 +445,7 @@ module rbi (
   ) u_store_vel (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .read_request   (momentum_read),
     .read_address   (state_address),
     .read_data      (velocity_data),
@@ -466,6 +470,7 @@ module rbi (
   rbi_const u_const (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .frame_read     (offset_read),
     .frame_address  (offset_address),
     .frame_offsets  (offsets),

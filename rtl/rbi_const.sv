@@ -2,6 +2,7 @@
 module rbi_const (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,           // scan shift runs the macro clocks
 
   // SITE FRAMES
   input  logic [rbi_pkg::SITE_LANES-1:0] frame_read,       // one-hot lane, macro read in the next cycle
@@ -80,6 +81,7 @@ module rbi_const (
 
   rbi_sram_256x64 u_frames (
     .clk        (clk),
+    .test_enable (test_enable),
     .enable     (frame_enable),
     .write      (frame_write),
     .address    (frame_pin_address),
@@ -89,6 +91,7 @@ module rbi_const (
 
   rbi_sram_128x64 u_types (
     .clk        (clk),
+    .test_enable (test_enable),
     .enable     (type_enable),
     .write      (type_write),
     .address    (type_pin_address),

@@ -59,7 +59,32 @@ module rbi_site_in (
   logic [3:0] fifo_count_next;
   logic skid_valid_next;
 
-  assign head = entries[read_pointer[2:0]];
+  // HEAD SELECT
+  // One copy of the read pointer for each 8-bit slice of the head, so that no
+  // register drives more than 32 mux selects. A single pointer drove all
+  // 1,600 selects, and its wire and buffer delay ran on into the reduce
+  // lanes' lever arithmetic (the worst setup paths of the routed block). Each
+  // copy counts for itself, so synthesis cannot merge them.
+  localparam int SLICE = 8;
+  localparam int SLICES = 200 / SLICE;
+  logic [2:0] slice_pointer [SLICES];
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (rst) begin
+        slice_pointer[slice] <= '0;
+      end else begin
+        slice_pointer[slice] <= slice_pointer[slice] + 3'(pop);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      head[slice * SLICE +: SLICE] = entries[slice_pointer[slice]][slice * SLICE +: SLICE];
+    end
+  end
+
   assign head_valid = write_pointer != read_pointer;
   assign fifo_room = (write_pointer - read_pointer) != 4'(DEPTH) || pop;
   assign fifo_write = fifo_room && (skid_valid || input_valid);
@@ -152,5 +177,8 @@ module rbi_site_in (
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (rst) !(skid_valid && !fifo_room && input_valid));
   assert property (@(posedge clk) disable iff (rst) !body_start || body_dealt);
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_check
+    assert property (@(posedge clk) disable iff (rst) slice_pointer[slice] == read_pointer[2:0]);
+  end
 
 endmodule

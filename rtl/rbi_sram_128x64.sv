@@ -1,6 +1,7 @@
 // Wrapper of a 128-word by 64-bit single-port SRAM macro.
 module rbi_sram_128x64 (
   input  logic clk,
+  input  logic test_enable,   // scan shift runs the macro clock
   input  logic enable,
   input  logic write,
   input  logic [6:0] address,
@@ -8,8 +9,19 @@ module rbi_sram_128x64 (
   output logic [63:0] read_data
 );
 
+  // The macro's clock is gated while it has no access. Its clock pin draws
+  // the same energy on every edge whatever the chip enable, by its view.
+  logic gated_clk;
+
+  rbi_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -4,6 +4,7 @@ module rbi_store #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,           // scan shift runs the macro clocks
 
   // PIPELINE
   input  logic read_request,          // macro read in the next cycle
@@ -92,6 +93,7 @@ module rbi_store #(
 
   rbi_sram_256x64 u_bank_lo (
     .clk        (clk),
+    .test_enable (test_enable),
     .enable     (enable_low),
     .write      (write),
     .address    (address),
@@ -101,6 +103,7 @@ module rbi_store #(
 
   rbi_sram_256x64 u_bank_hi (
     .clk        (clk),
+    .test_enable (test_enable),
     .enable     (enable_high),
     .write      (write),
     .address    (address),

@@ -144,13 +144,14 @@ if {$frames ne "" && $types ne ""} {
     if {[$core xMax] - [[$inst getBBox] xMax] >= $site_width} { fail "[$inst getName] is not flush with the east core edge" }
   }
   if {[$frames_box yMax] != [$core yMax]} { fail "site frames are not flush with the north core edge" }
-  if {[$types_box yMax] != [$frames_box yMin] || [$types_box xMin] != [$frames_box xMin]} {
-    fail "type constants do not stand under the site frames"
+  set column_gap [expr {[$frames_box yMin] - [$types_box yMax]}]
+  if {$column_gap < [expr {round($::env(RBI_COLUMN_GAP) * $dbu)}] || [$types_box xMin] != [$frames_box xMin]} {
+    fail [format "type constants do not stand under the site frames %.3f um apart" $::env(RBI_COLUMN_GAP)]
   }
   if {$previous_right ne "" && [um [expr {[$frames_box xMin] - $previous_right}]] < $channel} {
     fail "the column's channel is narrower than $channel um"
   }
-  puts [format "column: frames and types at %.3f, channel %.3f um" [um [$frames_box xMin]] [um [expr {[$frames_box xMin] - $previous_right}]]]
+  puts [format "column: frames and types at %.3f, %.3f um apart, channel %.3f um" [um [$frames_box xMin]] [um $column_gap] [um [expr {[$frames_box xMin] - $previous_right}]]]
 }
 
 # PINS

@@ -70,3 +70,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_body"
 max = 20.0
+
+# OUTLINE, fixed at the RTL freeze (307.152 x 170.64 um, 1.8 to 1)
+[[goal]]
+figure = "die_area_um2"
+max = 52413.0
