@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_post.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
