@@ -255,7 +255,10 @@ A transfer is the usual APB setup and access phase. ``apb_ready`` stays low
 until the core side has answered, so every transfer has wait states. Each
 access reads or writes one 32-bit word. A write to a memory is a
 read-modify-write of its 64-bit half, so any order of partial writes leaves
-the other words of an entry intact.
+the other words of an entry intact. The core side acknowledges such a write
+seven ``clk`` cycles after it takes the request, and a register access two,
+both within one ``apb_clk`` period, so a memory write has the wait states
+of a register access or at most one ``apb_clk`` cycle more.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1

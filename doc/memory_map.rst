@@ -9,6 +9,13 @@ a wrapper (``rbi_sram_256x64`` or ``rbi_sram_128x64``) and has no write
 mask. Number formats are given in the Champlain-RBI specification, section
 Number formats.
 
+Each wrapper passes the macro's clock through a clock gate of its own
+(``rbi_clock_gate``, instance ``u_gate``). The gate is opened by the
+macro's chip enable, which comes from a register, so the macro is clocked
+only on the edge that performs its access. ``scan_en`` opens every gate, so
+the macros are clocked throughout scan shift. The gates came into the RTL
+after run ``r4``, whose macros are clocked directly.
+
 Stores
 ------
 
@@ -142,25 +149,67 @@ drives the 64-bit write word on the data pins of both banks and enables only
 the addressed macro. Memory access during a step is refused as the
 Champlain-RBI interface states in section APB transfers.
 
+The table below counts core clock edges from the edge on which
+``rbi_apb_cdc`` raises ``req_valid``. A memory write reaches the macro on
+edge 7: the five states take edges 1 to 5, and the store's address and
+control register adds one more, as it does for every access. A memory read
+answers on edge 4 and a register access on edge 1, and the acknowledge
+toggles one edge after the answer.
+
+======  ============================================================================================
+edge    memory write
+======  ============================================================================================
+0       ``req_valid`` rises, and ``rbi_regs`` decodes the request in the cycle after it
+1       READ: ``acc_valid``, ``acc_macro`` and ``acc_addr`` are registered
+2       the store's address and control register loads the row and the enable
+3       the macro reads the row
+4       ``rsp_rdata`` takes the half to keep through the bank select
+5       ``acc_wdata`` holds the merged word, with ``acc_valid`` and ``acc_write``
+6       the store's register loads row, enable, write and both banks' data, and ``rsp_valid`` rises
+7       the macro writes, and the acknowledge toggles
+======  ============================================================================================
+
+The clock crossing hides these cycles. The request toggle takes two
+synchronizer flops and the ``req_valid`` flop on ``clk``, so a write
+toggles the acknowledge at most ten core cycles (9.4 ns) after the request
+toggle and a register access five. Both fit within one ``apb_clk`` period,
+and the acknowledge then passes two ``apb_clk`` flops, so a write ends after
+the same wait states as a register access, or at most one ``apb_clk`` cycle
+later. The APB side holds one transfer and the core takes no new request
+until it has answered, so no later access overlaps a write.
+
 Read paths
 ----------
 
-Both read paths start from the store's own address and enable registers.
+Both read paths start from the store's own address and control register.
 
-Engine body-state read. The sequencer raises the read in cycle n. The
-address and enable registers load at the end of n, and the macro takes the
-row at the end of n + 1, its read phase in the slot table (Champlain-RBI
-specification, section Units and throughput). The 128-bit read data
-register of ``rbi_store`` loads at the end of n + 2. The timed path is one
-cycle from the macro clock through its output and the channel wire to that
-register. Orientation, momentum and velocity share one read address, and
-the position store has its own for the prefetch. Note that the register
-takes both banks side by side, {high, low}, with only its load enable in
-front of it, so no bank select lies in this path.
+Engine body-state read. A pair is read whole in one cycle. ``rbi_store``
+has one address and control register for the pair (``address``,
+``enable_low``, ``enable_high`` and ``write``) that drives both macros. The
+sequencer raises ``read_request`` in cycle n, and at the end of n the
+register loads the row and raises both enables together. Both macros take
+the row at the end of n + 1, the pair's read phase in the slot table
+(Champlain-RBI specification, section Units and throughput). At the end of
+n + 2 the 128-bit read data register (``read_data``) loads both outputs side
+by side, {high, low}, under its load enable (``capture[1]``). Nothing else
+lies in front of it, so the engine's read has no bank select. The timed path
+is one cycle from the macro clock through its output and the channel wire to
+that register. Orientation, momentum and velocity share one read address,
+and the position store has its own for the prefetch. The read data
+registers are placed by the placer, not fixed. In run ``r4`` their median
+positions lay at the south end of their channels, just below the macro row,
+except the position pair's, 5 um east of its channel.
 
-APB read. The same registers drive the macro, and its output crosses the
-bank select into ``rsp_rdata`` in one cycle. The select gathers all ten
-macros, so this path spans the whole macro row.
+APB read. The same address and control registers drive the macro. The bank
+select sits in the register file, ``rbi_regs``, in front of ``rsp_rdata``.
+It is a 32-bit select over the 20 halves of the 640-bit bus, steered by the
+registered macro number and half (``acc_macro`` and ``access_half``), so
+the macro's output crosses it into ``rsp_rdata`` in one cycle. In run
+``r4`` ``rsp_rdata`` lay just south of the orientation pair (x 100 to
+127 um, y 113 to 117 um). The select therefore gathers from the position
+pair, about 90 um to the west of that register, to the constants column,
+about 180 um to its east, which is why the constants macros have the
+smallest APB margin.
 
 Read slack
 ----------
@@ -168,20 +217,44 @@ Read slack
 The macro timing views are typical only and are derated by 10% in the
 constraints, so every figure here is an estimate.
 
-=======================  ==================  ==================  ======
-path kind                worst setup (SS)    worst hold (SS/FF)  run
-=======================  ==================  ==================  ======
-engine read, any macro   +476.8 ps           +89.6 ps            r4
-APB bank select          +71.2 ps            +235.7 ps           r4
-=======================  ==================  ==================  ======
+=============================  ==================  ==================  ======
+path kind                      worst setup (SS)    worst hold (SS/FF)  run
+=============================  ==================  ==================  ======
+engine read, any macro         +476.8 ps           +89.6 ps            r4
+engine read, body-state pairs  +537.3 ps           +89.6 ps            r4
+APB bank select, any macro     +71.2 ps            +235.7 ps           r4
+APB bank select, body state    +120.8 ps           +235.7 ps           r4
+=============================  ==================  ==================  ======
 
-The figures are the worst over the ten macros from ``make memory-slack``
-on the routed layout of run ``r4``, with the flow's own extraction. In
-``r2`` they were +481.8 and +150.4 ps for engine reads and +118.8 and
-+300.7 ps for the APB bank select; in ``r4`` each macro has a clock buffer
-of its own and the constants macros are clocked up to 90 ps after the
-register median, which takes that much from the APB bank select's setup
-margin.
+The figures are the worst over the macros from ``make memory-slack`` on the
+routed layout of run ``r4``, with the flow's own extraction. The table below
+gives each macro. The engine's read of a constants macro ends in the site
+offsets or the type word register of ``rbi_const``, not in a pair's read
+data register.
+
+=================================  ============  ============  ===========  ===========
+macro                              engine setup  engine hold   APB setup    APB hold
+=================================  ============  ============  ===========  ===========
+``u_store_pos/u_bank_lo/u_macro``  +537.3 ps     +128.9 ps     +120.8 ps    +278.0 ps
+``u_store_pos/u_bank_hi/u_macro``  +539.0 ps     +121.8 ps     +134.1 ps    +271.6 ps
+``u_store_vel/u_bank_lo/u_macro``  +558.6 ps     +115.3 ps     +145.4 ps    +265.9 ps
+``u_store_vel/u_bank_hi/u_macro``  +561.3 ps     +113.8 ps     +166.0 ps    +260.5 ps
+``u_store_ori/u_bank_lo/u_macro``  +558.6 ps     +122.5 ps     +245.4 ps    +235.7 ps
+``u_store_ori/u_bank_hi/u_macro``  +557.3 ps     +123.4 ps     +237.0 ps    +239.8 ps
+``u_store_mom/u_bank_lo/u_macro``  +573.0 ps     +89.6 ps      +190.0 ps    +246.0 ps
+``u_store_mom/u_bank_hi/u_macro``  +563.2 ps     +90.8 ps      +170.0 ps    +252.5 ps
+``u_const/u_frames/u_macro``       +476.8 ps     +184.7 ps     +71.2 ps     +319.4 ps
+``u_const/u_types/u_macro``        +499.3 ps     +176.7 ps     +79.4 ps     +313.8 ps
+=================================  ============  ============  ===========  ===========
+
+Setup is at SS and hold the worse of SS and FF, all in run ``r4``. In
+``r2`` the worst figures were +481.8 and +150.4 ps for engine reads and
++118.8 and +300.7 ps for the APB bank select. In ``r4`` each macro has a
+clock buffer of its own and the constants macros are clocked up to 90 ps
+after the register median, which takes that much from the APB bank
+select's setup margin. The clock gate in each wrapper, which ``r4`` does
+not have, adds its delay to the macro's clock path, so the next run's
+figures will differ.
 
 Floorplan
 ---------
@@ -203,3 +276,7 @@ and fixes it.
 - The site-frame macro stands over the type-constant macro at the north-east
   corner, both R0, with pins west into their own channel. Placement stops
   with an error if that channel is narrower than 10 um.
+- The type-constant macro stands 2.16 um below the site-frame macro. In runs
+  ``r1``, ``r2`` and ``r4`` the two abutted, and the router left an M4
+  spacing marker at the type-constant macro's top-left pin. The gap has not
+  been routed yet.

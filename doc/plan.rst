@@ -523,21 +523,29 @@ sees it, so assertion is synchronous too and no flop sees the reset a cycle
 before another. ASAP7's scan flops have no asynchronous reset, so every core
 flop uses a synchronous reset. Clock gates (``rbi_clock_gate``) stop the
 lanes, the engine, the kick and drift and the register file when idle, and
-every gate's enable includes the synchronized core reset. Synthesis adds a
-gate for every other enable of eight or more flops (the FIFO entries, the
-store registers, the pipeline holds), about 130 in all. Every gate opens on
-``scan_en``, so that shift reaches the flops behind it.
+every gate's enable includes the synchronized core reset. Each SRAM wrapper
+has a gate of its own, opened by the macro's chip enable, so a macro is
+clocked only for its accesses. Synthesis adds a gate for every other enable
+of eight or more flops (the FIFO entries, the store registers, the pipeline
+holds), about 130 in all. Every gate opens on ``scan_en``, so that shift
+reaches the flops behind it.
 
 The APB side holds one transfer. It latches the request and toggles a
 request flag, which the core synchronizes in two flops, serves and answers
 with a toggled acknowledge that the APB side synchronizes in turn. Data
-crosses held. Each side sends its reset across and holds it there until
-the far side's echo of it returns, so the far side sees even a short reset.
-A side clears its own toggle only on that echo, while the far side keeps the
+crosses held. A memory write is a read-modify-write of its 64-bit half,
+because the macros have no write mask. It reaches the macro and is
+acknowledged seven core cycles after ``req_valid`` rises on the core side,
+where a register access is acknowledged after two, and so at most ten core
+cycles (9.4 ns) after the request toggle. That is within one ``apb_clk``
+period, so the crossing hides it (Champlain-RBI memory map, section APB
+windows). Each side sends its reset across and holds it there until the far
+side's echo of it returns, so the far side sees even a short reset. A side
+clears its own toggle only on that echo, while the far side keeps the
 toggle's synchronizer cleared, and neither side starts or serves a transfer
 until every reset that it sees and its own echo have ended. The synchronized
-core-reset flag has priority over the acknowledge, and it reaches the APB side
-no later than any acknowledge change that the core reset causes. The
+core-reset flag has priority over the acknowledge, and it reaches the APB
+side no later than any acknowledge change that the core reset causes. The
 minimum length of each reset, 60 ns, is three periods of the slower clock
 plus both synchronizers.
 
@@ -547,8 +555,12 @@ Timing budget
 At 943 ps, 30 ps of uncertainty, 5% derates on cells, nets and the unshared
 clock path, and the LVT flop's clock-to-output and setup at SS (about 60 and
 25 ps) leave about 760 ps of logic a stage. Every multiplier has two stages.
-The body-state read is the macro's clock-to-output (218 ps, typical view,
-10% derate) plus the channel wire and the bank select.
+The engine's body-state read is the macro's clock-to-output (218 ps,
+typical view, 10% derate) plus the channel wire into the pair's 128-bit
+read data register, which takes both macros side by side with only its
+load enable in front of it. The APB read goes instead through the register
+file's bank select, which gathers all ten macros across the row, into one
+32-bit register (Champlain-RBI memory map, section Read paths).
 
 Each carry-save level is one row of the kit's full-adder cell, which takes
 100 to 140 ps at SS under the loads of a placed tree. A multiplier's first

@@ -1,0 +1,388 @@
+Champlain-RBI integration notes
+===============================
+
+Champlain-RBI is one flat block, ``rbi``, of 307.152 x 170.64 um on ASAP7.
+It holds ten SRAM macros, eight in four pairs along the north edge and two
+in a column at the north-east corner, with the logic below them. Site
+records enter on the west edge, positions leave on the east, and APB,
+clocks, resets and scan sit on the south edge. Signals use M1 to M7, a third
+of the M7 tracks stay free for the tile's broadcast, and M8 and M9 carry
+power, with the block's supply pins on M9.
+
+The block is not signed off yet. Figures below come from run ``r4``, the
+latest routed run, unless a row says otherwise, and the release run will
+replace them. What each port does is specified in the Champlain-RBI
+interface, and the memories in the Champlain-RBI memory map.
+
+Pins
+----
+
+Every signal pin is a 0.4 um stub at the outline. The flow places them by
+query (``flow/pins.tcl``):
+
+- ``site_valid``, ``site_ready`` and ``site_data`` on the west edge below
+  the macro row, spread evenly and alternating between M4 and M6
+- ``pos_valid``, ``pos_ready`` and ``pos_data`` on the east edge below the
+  macro column, in the same way (from the next run on, the span ends
+  2.16 um lower, by the gap now left inside the column)
+- everything else on the south edge on M5, with ``clk``, ``rst_n`` and
+  ``scan_en`` at the middle, APB to the west of them, and the ``scan_in`` and
+  ``scan_out`` pair of each chain under that chain's eighth of the core
+
+The tables below are generated from the routed database by
+``scripts/pin_table.tcl``, which also writes the full list at the end of
+these notes.
+
+.. include:: pins.rst
+
+Clocks
+------
+
+The budgets of the ports are set against the mean clock arrival at the port
+registers, so the top needs that arrival for each clock. ``clk`` has
+one tree from its south pin, and ``apb_clk`` has its own.
+
+.. list-table:: Clock arrival at the port registers, run ``r4``
+   :header-rows: 1
+
+   * - clock
+     - period
+     - after the tree, SS (clock report)
+     - routed, mean at SS / TT / FF (sign-off)
+     - port-register skew, SS / TT / FF (sign-off)
+   * - ``clk``
+     - 943 ps
+     - 562.8 to 622.5 ps, mean 594.4 ps
+     - 511.7 / 384.4 / 313.4 ps
+     - 33.0 / 35.6 / 38.3 ps, limit 47.15 ps
+   * - ``apb_clk``
+     - 10 ns
+     - 263.8 to 273.1 ps, mean 270.1 ps
+     - 228.8 / 166.2 / 131.9 ps
+     - 4.7 / 4.4 / 4.5 ps, limit 500 ps
+
+The clock report (``make clock-report``) reads the tree's database with
+placement parasitics. Over all registers it gave ``clk`` 559.2 to 657.0 ps
+and ``apb_clk`` 263.8 to 275.1 ps. Sign-off reads the routed database with
+extracted parasitics. The two clocks are asynchronous, and the block times
+the handshake between them with a one-period bound and no hold check
+(``constraints/func.sdc``). In scan shift both clocks run at 10 ns, in phase.
+
+In ``r4``, 135 clock gates stop idle units. Each SRAM wrapper now gates its
+macro's clock with the macro's chip enable too, which ``r4`` does not have,
+so the SRAM clock arrival of ``r4`` (611 to 667 ps after the tree) will
+change. Every gate opens on ``scan_en``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_rst_n`` the APB slave. Both are active
+low and asynchronous at the port. Each passes through two flops of its own
+clock, for assertion and release alike, and then acts as a synchronous
+reset, so its clock must run while it is low. Each side sends its reset to
+the other and holds it until the other side's echo returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 60 ns, both clocks running
+     - Core registers return to their reset values and a running step is
+       abandoned. ``site_ready`` and ``pos_valid`` are low from the third
+       ``clk`` edge. The memories keep their contents.
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 60 ns, both clocks running
+     - The APB side drops any transfer and holds ``apb_ready``,
+       ``apb_slverr`` and ``apb_rdata`` at 0. Steps and streams go on.
+
+The minimum length, six ``apb_clk`` periods, covers three periods of the
+slower clock and the synchronizers on both sides. At power-up the chip must
+assert both resets, with both clocks running, for at least that long. The
+order of release is free, because neither side starts or serves a transfer
+until every reset it sees has ended. The core reset is needed at power-up
+even when only APB will be used. The APB reset clears the handshake on both
+sides, but not the sequencer, the register file's access sequence or the
+store controls. These start unknown, so without a core reset the block could
+start a step of its own, drive the streams and write the macros. The
+memories are never reset, so software loads body state, site frames and type
+constants before the first step. An access in the first ``apb_clk`` cycle
+after either reset ends is served normally.
+
+Port budgets
+------------
+
+The budgets are the specification's, against the mean clock arrival at the
+port registers. The slacks are the worst over the ports of each row from
+the sign-off of run ``r4`` in the functional mode, with extracted
+parasitics and 5% derates. Sign-off keeps the worst path at each endpoint,
+so a port whose path is not the worst at its endpoint is missing from a
+cell, and its own slack is larger. The release run will replace these
+figures.
+
+.. list-table:: Port slack in the functional mode, run ``r4``
+   :header-rows: 1
+
+   * - ports
+     - budget (input delay or output delay)
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - ``site_valid``, ``site_data``
+     - 425 ps, min 0
+     - +23.6 / +190.6 / +282.4
+     - +77.4 / +38.6 / +7.2
+   * - ``site_ready``
+     - 375 ps, min 0
+     - +330.4 / +389.2 / +420.0
+     - +159.9 / +116.5 / +91.4
+   * - ``pos_valid``, ``pos_data``
+     - 375 ps, min 0
+     - +223.1 / +322.4 / +379.5
+     - +106.3 / +73.8 / +53.6
+   * - ``pos_ready``
+     - 425 ps, min 0
+     - +84.6 / +200.4 / +257.3
+     - +64.6 / +42.9 / +28.8
+   * - APB inputs and ``apb_rst_n``
+     - 4.5 ns, min 0
+     - +4692.1 / +4848.6 / +4929.7
+     - +27.3 / +14.7 / +6.5
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - 4.5 ns, min 0
+     - +4993.2 / +5060.5 / +5098.6
+     - +104.0 / +70.1 / +50.3
+   * - ``rst_n``
+     - 424 ps (45% of the period), min 0
+     - +226.6 / +305.1 / +350.5
+     - +39.8 / +20.9 / +10.6
+
+Every budget was met at every corner in ``r4``. ``apb_enable`` is not read,
+and ``scan_en`` is held low in this mode. In scan shift every port has
+4.5 ns against a 10 ns clock. The worst port setup slack there was
++4692.1 ps at SS, and hold was as in the functional mode.
+
+APB
+---
+
+The APB slave runs on ``apb_clk`` and hands one transfer at a time to the
+core through a toggle handshake, so every transfer has wait states.
+Addresses are byte addresses, ``apb_addr[1:0]`` is ignored, and every
+access moves one 32-bit word. The fields are given in the Champlain-RBI
+interface, section Register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+   * - 0x0000
+     - ``ID`` (0x52424901)
+     - RO
+   * - 0x0004
+     - ``CONTROL``, starts a normal or a rebuild step
+     - WO
+   * - 0x0008
+     - ``STATUS``, busy and the two error flags
+     - RO, W1C
+   * - 0x000C
+     - ``BODY_COUNT``
+     - RW
+   * - 0x0010
+     - ``STEP_COUNT``
+     - RO
+   * - 0x4000 to 0x7FFF
+     - orientation, momentum, position and velocity, 16 bytes a body
+     - RW
+   * - 0x8000 to 0x87FF
+     - site frames, 8 bytes an entry
+     - RW
+   * - 0x9000 to 0x93FF
+     - type constants, 8 bytes an entry
+     - RW
+
+Any other address ends with ``apb_slverr``. While a step runs (``BUSY``),
+memory access and writes to ``CONTROL`` and ``BODY_COUNT`` end with
+``apb_slverr`` and change nothing. A memory write is a read-modify-write of
+its 64-bit half. The core acknowledges it seven core cycles after taking
+the request, within one ``apb_clk`` period, so the clock crossing hides it
+(Champlain-RBI memory map, section APB windows).
+
+A core reset affects APB as follows:
+
+- A transfer that starts while the core is in reset waits with
+  ``apb_ready`` low until the core is out of reset, and is then served.
+- A transfer already handed to the core when a core reset arrives ends with
+  ``apb_slverr``. If it was a write, it may or may not have taken effect,
+  and software must write that word again.
+- Any other transfer that ends with ``apb_slverr`` changed nothing.
+
+M7 reservation
+--------------
+
+The top owns a third of the M7 tracks for the inter-tile broadcast. The
+floorplan (``flow/reserve_m7.tcl``) draws them as vertical stripes of M7
+blockage over the full height. The width of the block over a 20 um target
+pitch gives the stripe count, and each stripe holds a third of the tracks
+of its pitch. In ``r4`` that is 15 stripes of 107 tracks, one every
+319 tracks (20.416 um), 1,605 of the 4,799 tracks (33.4%). The table under
+Pins gives each stripe.
+
+No shape of the block lies in a stripe. The floorplan check holds the
+supply wires and pins to that on the placed database, and a search of the
+routed DEF of ``r4`` found no M7 wire and no via pad on M7 in a stripe. The
+block uses little M7 of its own, the via stacks from M6 to M8 outside the
+stripes and 1,710 um of signal wire (0.47% of the layer at global route,
+run ``r4``). The LEF abstract leaves M7 open over the stripes.
+
+Power
+-----
+
+The block takes VDD and VSS on its M9 straps, which run north to south over
+the full height and are its only supply pins. The table under Pins gives
+those of ``r4``, 14 straps of each net, 1.6 um wide, 21.6 um apart. The
+grid now committed (``flow/pdn.tcl``) has 15 straps of each net, 2.0 um
+wide and 20.4 um apart, VSS and VDD alternating 10.2 um apart, with the
+first VSS strap centred 4.68 um and the first VDD strap 14.88 um from the
+west edge. It has not been routed yet.
+
+The drop analysis assumes the tile's bumps on those straps
+(``scripts/power_sources.py``, which writes the ``[power]`` sources of
+``signoff/rbi.toml``). Each strap has one bump every 43.2 um, with
+neighbouring straps of a net offset by half that, so a rail's bumps are 29.7
+um from their nearest neighbours. Each bump is one ideal feed point at its
+centre, 60 of each net on the committed grid and 56 on that of ``r4``. The
+chip's own drop to those points adds to the block's, so the chip's budget
+for its grid must leave the block its 2.5% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power on the workload, TT
+     - 66.8 mW, of which the ten macros 54.8 mW
+     - ``r4``
+   * - static drop, 2.5% limit per rail
+     - VDD 4.6%, VSS 7.4%, worst at the type-constant macro
+     - ``r4``
+   * - static drop with the committed grid
+     - VDD 1.4%, VSS 2.4%
+     - grid trial on the routed layout of ``r2``
+
+The workload is the bench's sustained run at 1.06 GHz. The macros' power is
+what their Liberty gives plus 2.5 mW for each macro, the specification's
+estimate from an abstract model, so the macro power and the drop are
+estimates and err high. The SRAM clock gates, new since ``r4``, stop the
+clock energy that the macros' Liberty charges on every edge. Their effect
+has not been measured.
+
+Scan
+----
+
+Full scan uses eight chains of equal length, stitched by location after
+global placement (``flow/scan_stitch.tcl``). Chain ``c`` takes the next
+strip of flops from the west, runs north along the strip's west half and
+back south along its east half, and begins and ends at ``scan_in[c]`` and
+``scan_out[c]``, which stand side by side on the south edge under the
+middle of the ``c``-th eighth of the outline. The ``apb_clk`` flops head
+chain 3, followed by a lockup latch on ``apb_clk`` (``scan_lockup_3``, a
+DLLx1 cell) before the ``clk`` flops. The four flops of the two reset
+synchronizers are left off the chains, and no chain ends on a
+synchronizer's first stage.
+
+.. list-table:: Chains of run ``r4`` (``make scan-shift``)
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - lockup latch
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4, 6
+     - 2,749
+     - none
+     - inverted
+   * - 1, 5, 7
+     - 2,750
+     - none
+     - not inverted
+   * - 3
+     - 2,750
+     - one
+     - not inverted
+
+Every flop passes on its inverted output, so a chain of odd length inverts.
+The chains were traced on the placed database, and the shift simulation
+passed on all eight. Hold buffers that later stages put on a chain are not
+in these counts.
+
+Shift mode (``constraints/shift.sdc``) has ``scan_en`` high, which also
+opens every clock gate, and both clocks at 10 ns (100 MHz) from the tester,
+in phase. Paths between the clocks are timed as synchronous, the lockup
+latch included, except the handshake's functional crossings, which keep a
+10 ns bound. Every port has 4.5 ns in and out. ``scan_en`` must be low in
+functional operation. The macros are clocked during shift and their chip
+and write enables come from scan flops, so their contents do not survive
+scan.
+
+Views
+-----
+
+``make views`` writes the hand-off views of a routed run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed and filled layout
+   * - LEF abstract
+     - outline, signal pins, M9 supply pins and blockages, with M7 open over
+       the 15 reserved stripes
+   * - Liberty timing abstract
+     - port timing of the functional mode at SS, TT and FF
+   * - netlists
+     - the routed block in Verilog, once without the physical-only cells and
+       once with them and the supply connections
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - the functional and the shift mode
+
+Open items
+----------
+
+These misses stand in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - miss, run ``r4``
+   * - timing
+     - setup at SS -35.7 ps on 87 endpoints, from the site input's read
+       pointer into a reduce lane, and hold at FF -1.4 ps on one SRAM chip
+       enable
+   * - slew
+     - 82 pins over 320 ps at SS, worst 389 ps
+   * - static drop
+     - 4.6% on VDD and 7.4% on VSS with the grid of ``r4`` (the committed
+       grid is not yet routed)
+   * - clocks
+     - clock-pin slew at TT up to 93.6 ps against 60 ps on 34 pins
+   * - routing
+     - one M4 spacing marker at a corner of the type-constant macro, where
+       the site-frame macro stands on it with no gap (the floorplan now
+       leaves 2.16 um between them, not yet routed)
+
+Pin list
+--------
+
+.. include:: pin_list.rst
