@@ -303,9 +303,13 @@ periods of the slower clock plus the synchronizers on both sides.
        abandoned; store contents stay. ``site_ready`` and ``pos_valid`` are
        low from the third ``clk`` edge after ``rst_n`` falls (two synchronizer flops, then the port flop) until the step
        after the reset. A transfer that the APB side has handed to the core
-       when the reset arrives ends with ``apb_slverr``; if it was a write it
-       may or may not have taken effect, and software must write that word
-       again. A transfer that starts while the core is in reset waits, with
+       ends with ``apb_slverr`` if the reset reaches the APB side before the
+       core's answer does. The reset takes two ``clk`` flops and the
+       reset-out flop, then two ``apb_clk`` flops and the ``apb_ready``
+       register, so a reset that arrives after the core has answered can no
+       longer end the transfer, which then ends normally with its effect.
+       A write that ends with ``apb_slverr`` may or may not have taken
+       effect, and software must write that word again. A transfer that starts while the core is in reset waits, with
        ``apb_ready`` low, until the core is out of reset, and is then served.
    * - ``apb_rst_n`` alone
      - The APB side drops any transfer, and ``apb_ready``, ``apb_slverr`` and

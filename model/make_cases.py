@@ -171,6 +171,14 @@ def axes(lanes):
     # of -2 when z2 is squared, and a wrong sign there moves C by one LSB. A
     # fixed center draws no random number, so the other bodies keep their vectors.
     limit_body(case, 0, fx.ZETA_LIMIT - 873, center=(2.0, 2.0, 2.0))
+
+    # In the full step of this thermal state, the momentum update of p3 has
+    # bit 15 set in the third of the engine's five carry-save rows, and its
+    # sum has bits 29:15 clear. A row bit lost there changes p3' by one LSB,
+    # which none of the other cases reaches. Its force is zero.
+    body = case.add_body(0, [quantize(c, fx.FX) for c in (1.0, 3.0, 2.0)], [0, 0, 0],
+                         [-473038328, 73463200, -937524171, -211678604], [3932961, 12213532, 72211, -4870098])
+    case.zero_force.add(body)
     case.run(["normal", "normal"])
     assert not case.block.angle_error
     return case
@@ -282,7 +290,8 @@ DESCRIPTIONS = {
              "site frames wrap past entry 255; spare bits set in word 3",
     "rebuild": "16 bodies of the mixed types; one rebuild step after the load, no site records",
     "axes": "18 bodies spinning about principal axes 1, 2 and 3 (sub-rotation angles 0.03 to 0.1), "
-            "2 thermal bodies and 1 at rest in the lab axes with a full-step zeta of 2^27 - 873; "
+            "2 thermal bodies, 1 at rest in the lab axes with a full-step zeta of 2^27 - 873, "
+            "and 1 water body with no force whose full-step update of p3 rounds across a carry-save row's bit 15; "
             "two normal steps",
     "angle": "12 water bodies; full-step zeta of exactly 2^27 and -2^27 (no error) and 2^27 + 1 "
              "(body 5) and -2^27 - 1 (body 9); ANGLE_ERR_BODY = 5",

@@ -33,7 +33,7 @@ else
 fi
 
 # BUILD
-if ! iverilog -g2012 -gsupported-assertions -s rbi_fourstate_tb -o "$out/fourstate.vvp" \
+if ! iverilog -g2012 -gsupported-assertions -I "$root" -s rbi_fourstate_tb -o "$out/fourstate.vvp" \
     "$out/cells.v" "${design[@]}" "$root"/models/*.sv "$root/tb/rbi_fourstate_tb.sv" \
     >"$out/compile.log" 2>&1; then
   grep -v 'sorry: constant selects\|sorry: ifnone\|Timing checks are not supported' "$out/compile.log" | head -20

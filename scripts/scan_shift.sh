@@ -27,7 +27,7 @@ fi
 
 # BUILD
 chains=$(grep -vc '^#' "$scan/chains.txt")
-if ! iverilog -g2012 -s rbi_scan_shift_tb -P rbi_scan_shift_tb.CHAINS="$chains" -o "$scan/shift.vvp" \
+if ! iverilog -g2012 -I "$root" -s rbi_scan_shift_tb -P rbi_scan_shift_tb.CHAINS="$chains" -o "$scan/shift.vvp" \
     "$models" "$netlist" "$root"/models/*.sv "$root/tb/rbi_scan_shift_tb.sv" >"$scan/compile.log" 2>&1; then
   grep -v 'sorry: ifnone\|Timing checks are not supported' "$scan/compile.log" | head -20
   echo "SCAN SHIFT FAIL: compile, see $scan/compile.log"

@@ -11,31 +11,12 @@ module rbi_fourstate_tb;
   localparam int APB_TIMEOUT = 300;
 
   // PORTS
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic apb_clk = 1'b0;
-  logic apb_rst_n = 1'b1;
-  logic site_valid = 1'b0;
-  logic [199:0] site_data = '0;
-  logic site_ready;
-  logic pos_valid;
-  logic [111:0] pos_data;
-  logic pos_ready = 1'b1;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [15:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-  logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
+  localparam logic RESET_START = 1'b1;
+  localparam logic POS_READY_START = 1'b1;
+  localparam logic SCAN_EN_START = 1'b0;
+  localparam int CHAINS = 8;
 
-  // A new port of the design stops the compile here until it is added above
-  // and, if it is a control output, to the checks below.
-  rbi dut (.*);
+`include "tb/rbi_ports.svh"
 
   always #(CLK_HALF_NS) clk = !clk;
 
@@ -45,6 +26,7 @@ module rbi_fourstate_tb;
   end
 
   // UNKNOWN CHECK
+  // A new control output of the design goes into this check as well.
   string reset_name = "both";
   bit checking = 1'b0;
   int miss_count = 0;

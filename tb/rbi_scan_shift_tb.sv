@@ -9,51 +9,11 @@ module rbi_scan_shift_tb;
   localparam int MAX_CYCLES = 32768;
 
   // PORTS
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic apb_clk = 1'b0;
-  logic apb_rst_n = 1'b1;
-  logic site_valid = 1'b0;
-  logic [199:0] site_data = '0;
-  logic site_ready;
-  logic pos_valid;
-  logic [111:0] pos_data;
-  logic pos_ready = 1'b0;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [15:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-  logic scan_en = 1'b1;
-  logic [CHAINS-1:0] scan_in = '0;
-  wire [CHAINS-1:0] scan_out;
+  localparam logic RESET_START = 1'b1;
+  localparam logic POS_READY_START = 1'b0;
+  localparam logic SCAN_EN_START = 1'b1;
 
-  rbi dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .apb_clk    (apb_clk),
-    .apb_rst_n  (apb_rst_n),
-    .site_valid (site_valid),
-    .site_data  (site_data),
-    .site_ready (site_ready),
-    .pos_valid  (pos_valid),
-    .pos_data   (pos_data),
-    .pos_ready  (pos_ready),
-    .apb_sel    (apb_sel),
-    .apb_enable (apb_enable),
-    .apb_write  (apb_write),
-    .apb_addr   (apb_addr),
-    .apb_wdata  (apb_wdata),
-    .apb_rdata  (apb_rdata),
-    .apb_ready  (apb_ready),
-    .apb_slverr (apb_slverr),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+`include "tb/rbi_ports.svh"
 
   // TRACED CHAINS
   int length [CHAINS];

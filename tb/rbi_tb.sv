@@ -59,51 +59,12 @@ module rbi_tb;
   localparam int ACTION_BUSY_ACCESS = 1;
 
   // PORTS
-  logic clk = 1'b0;
-  logic apb_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
-  logic site_valid = 1'b0;
-  logic [199:0] site_data = '0;
-  logic site_ready;
-  logic pos_valid;
-  logic [111:0] pos_data;
-  logic pos_ready = 1'b0;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [15:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-  logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
+  localparam logic RESET_START = 1'b0;          // both resets asserted from time 0
+  localparam logic POS_READY_START = 1'b0;
+  localparam logic SCAN_EN_START = 1'b0;
+  localparam int CHAINS = 8;
 
-  rbi dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .apb_clk(apb_clk),
-    .apb_rst_n(apb_rst_n),
-    .site_valid(site_valid),
-    .site_data(site_data),
-    .site_ready(site_ready),
-    .pos_valid(pos_valid),
-    .pos_data(pos_data),
-    .pos_ready(pos_ready),
-    .apb_sel(apb_sel),
-    .apb_enable(apb_enable),
-    .apb_write(apb_write),
-    .apb_addr(apb_addr),
-    .apb_wdata(apb_wdata),
-    .apb_rdata(apb_rdata),
-    .apb_ready(apb_ready),
-    .apb_slverr(apb_slverr),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+`include "tb/rbi_ports.svh"
 
   // RUN SETTINGS
   string test_name = "";
@@ -181,8 +142,12 @@ module rbi_tb;
     wait (!finished);
   endtask
 
+  // The time goes through a real variable first, because in an
+  // expression our Verilator (5.046) takes $realtime as whole time units.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // CLOCKS
@@ -1147,6 +1112,13 @@ module rbi_tb;
       fatal("the initial resets did not act");
   endtask
 
+  // A reset value of 1 in the core's response flag (a sign-off mutant)
+  // changes no port. The flag is then high only in the core reset and the
+  // first cycle after it. The crossing holds its pending flag clear through
+  // both, since its hold takes the reset and the reset-out flop that the
+  // reset's last edge sets, so no acknowledge or answer follows. The extra
+  // edge of the register file's gated clock in that cycle loads only the
+  // values that the reset gave.
   task automatic check_reset_registers(input string what);
     kept_site_body = '0;
     kept_angle_body = '0;
@@ -1349,6 +1321,15 @@ module rbi_tb;
   // Entries in each store get full words first, then single words in random
   // order across entries (high halves alone, high then low), then every word
   // is read back.
+  //
+  // The type-constant macro's chip enable held high (a sign-off mutant)
+  // changes no port, so no check here can see it. That enable reaches only
+  // the macro's pins and its clock gate. Its write pin rises only together
+  // with the enable, so the extra cycles are reads. The macro output is
+  // loaded only in the cycle after an enabled read (into the type register
+  // two cycles after the engine's request, and into the APB data register
+  // in the capture cycle), and the extra read at the end of that cycle moves
+  // the output only after the load.
   task automatic partial_write_checks();
     logic [15:0] words [$];
     int order [$];
@@ -1548,6 +1529,8 @@ module rbi_tb;
                end_ps, outcome_name(outcome));
     if (waits_for_core && outcome != OKAY)
       fail($sformatf("%s: a transfer that starts in a core reset ended %s", what, outcome_name(outcome)));
+    else if (waits_for_core && end_ps - 10000 <= release_ps)
+      fail($sformatf("%s: apb_ready rose at %0d ps, before rst_n rose at %0d ps", what, end_ps - 10000, release_ps));
     if (!apb && outcome == DROPPED)
       fail($sformatf("%s: the transfer was dropped", what));
     if (apb && outcome == SLVERR && !core)
@@ -1737,10 +1720,137 @@ module rbi_tb;
     end
   endtask
 
+  // CORE RESET AGAINST ONE TRANSFER
+  // A transfer is handed to the core at its setup edge. The core reset
+  // reaches the APB side through two clk flops and the core's reset-out
+  // flop, then two apb_clk flops, and apb_ready is registered after them. A
+  // transfer that starts once the APB side has seen the reset waits with
+  // apb_ready low until the core is out of reset, and is then served. A
+  // transfer handed over earlier ends with apb_slverr whenever the reset
+  // could reach apb_ready by the edge that ends it. One that ends before
+  // then was answered by the core ahead of the reset, and may end OKAY.
+  function automatic longint apb_edge_after(input longint time_ps);
+    return apb_phase_ps + ((time_ps + EDGE_GUARD_PS - apb_phase_ps) / 10000 + 1) * 10000;
+  endfunction
+
+  function automatic longint reset_seen_ps(input longint fall_ps);
+    return apb_edge_after(core_edge_after(fall_ps) + 2 * period_ps) + 10000;
+  endfunction
+
+  task automatic handover_one(input int variant, input longint offset_ps, input real length_ns);
+    longint setup_ps;
+    longint fall_ps;
+    longint release_ps;
+    longint ready_ps;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] rdata;
+    logic [31:0] after;
+    int outcome;
+    bit waits;
+    string what;
+
+    old_value = shadow[int'(sweep_address)];
+    case (variant)
+      0: begin
+        address = ADDR_BODY_COUNT;
+        data = 32'd9;
+        what = "BODY_COUNT write";
+      end
+      1: begin
+        address = sweep_address;
+        data = main_next();
+        what = "memory write";
+      end
+      default: begin
+        address = sweep_address;
+        data = '0;
+        what = "memory read";
+      end
+    endcase
+
+    @(posedge apb_clk);
+    setup_ps = now_ps() + 7 * 10000;
+    fall_ps = setup_ps + offset_ps;
+    while (near_edge(fall_ps) || near_edge(fall_ps + longint'(length_ns * 1000.0)))
+      fall_ps += 7;
+    release_ps = fall_ps + longint'(length_ns * 1000.0);
+    what = $sformatf("%s with a %0.0f ns core reset from %0d ps after its setup edge", what, length_ns,
+                     fall_ps - setup_ps);
+    fork
+      begin
+        wait_until_ps(setup_ps - 6000);
+        apb_transfer(variant < 2, address, data, 1'b0, rdata, outcome);
+      end
+      begin
+        wait_until_ps(fall_ps);
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+    join
+    expected_steps = 0;
+    if (transfer_setup_ps != setup_ps)
+      fatal($sformatf("%s: setup edge at %0d ps, planned at %0d ps", what, transfer_setup_ps, setup_ps));
+    ready_ps = transfer_end_ps - 10000;
+    waits = reset_seen_ps(fall_ps) < setup_ps;
+    if (verbose)
+      $display("%s: apb_ready at %0d ps after setup, %s", what, ready_ps - setup_ps, outcome_name(outcome));
+
+    // outcome and wait
+    if (waits) begin
+      if (outcome != OKAY)
+        fail($sformatf("%s: a transfer that starts in a core reset ended %s at %0d ps", what, outcome_name(outcome),
+                       ready_ps - setup_ps));
+      else if (ready_ps <= release_ps)
+        fail($sformatf("%s: apb_ready rose %0d ps after setup, before rst_n rose at %0d ps", what,
+                       ready_ps - setup_ps, release_ps - setup_ps));
+    end else if (reset_seen_ps(fall_ps) + 10000 <= ready_ps && outcome != SLVERR) begin
+      fail($sformatf("%s: handed to the core, it ended %s at %0d ps after setup, the reset on the APB side at %0d ps",
+                     what, outcome_name(outcome), ready_ps - setup_ps, reset_seen_ps(fall_ps) - setup_ps));
+    end
+
+    // what the transfer did
+    case (variant)
+      0: read_expect(ADDR_BODY_COUNT, (waits && outcome == OKAY) ? 32'd9 : 32'd0, '1, what);
+      1: begin
+        read_word(sweep_address, after, what);
+        if (outcome == OKAY && after != data)
+          fail($sformatf("%s: the write ended OKAY but the word reads %h, not %h", what, after, data));
+        else if (after != data && after != old_value)
+          fail($sformatf("%s: the word reads %h, neither %h before nor %h written", what, after, old_value, data));
+        shadow[int'(sweep_address)] = after;
+      end
+      default: begin
+        if (outcome == OKAY && rdata != old_value)
+          fail($sformatf("%s: the read ended OKAY with %h, the word holds %h", what, rdata, old_value));
+      end
+    endcase
+    write_expect(ADDR_BODY_COUNT, 32'h0, OKAY, what);
+    read_expect(ADDR_STEP_COUNT, 32'h0, '1, what);
+  endtask
+
+  // The reset falls in each clk cycle from 45 ns before the setup edge to
+  // 40 ns after it, the end of an undisturbed transfer.
+  task automatic core_reset_handover();
+    sync_core();
+    empty_steps = 1'b1;
+    write_memory(sweep_address, main_next(), "handover word");
+    for (longint offset = -45000; offset <= 40000; offset += period_ps)
+      for (int variant = 0; variant < 3; variant++)
+        handover_one(variant, offset + longint'(main_below(int'(period_ps))), RESET_NS);
+    for (int variant = 0; variant < 3; variant++)
+      handover_one(variant, -100000, 200.0);
+    sync_core();
+    empty_steps = 1'b0;
+  endtask
+
   task automatic test_resets();
     int kinds [3];
     kinds = seed % 2 == 1 ? '{0, 1, 2} : '{2, 1, 0};
     random_start();
+    core_reset_handover();
     transfer_sweep();
     halves_across_reset();
     read_case(case_name);
