@@ -9,6 +9,9 @@ MODEL_PYTHON ?= python3
 NUM_CORES := 8
 # Detailed routing scales well with threads; it runs at its own fixed count.
 ROUTE_CORES := 12
+# The router's peak, about 48 GB, does not follow its thread count; memory
+# and swap together must hold it with room to spare (scripts/route_memory.sh).
+ROUTE_MEMORY_GIB := 75
 
 # PLATFORM
 # The run-time kit copy leaves out the withdrawn 256x128 memory, so any
@@ -34,7 +37,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
 ORFS = $(ORFS_AT)$(NUM_CORES)
 
-.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report memory-slack signoff eco clean-flow orfs-%
+.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report memory-slack views signoff eco clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -114,14 +117,52 @@ ci-flow:
 # Insertion delay and skew after the tree, over all and over port registers
 clock-report: setup
 	CLOCK_REPORT_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report
+	CLOCK_REPORT_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_slew_tt.tcl RUN_LOG_NAME_STEM=4_clock_slew_tt
 
 # Worst read slack of each SRAM macro on the routed layout
 memory-slack: setup
 	MEMORY_SLACK_ODB=$(RESULTS)/6_final.odb MEMORY_SLACK_SPEF=$(RESULTS)/6_final.spef $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/memory_slack.tcl RUN_LOG_NAME_STEM=6_memory_slack
 
+# Hand-off views of the routed database, written whatever the sign-off
+# verdict. Each corner's timing abstract is written in a session of its
+# own, and each is compared with the block's own port timing at that corner.
+VIEWS_DIR ?= $(ROOT)/build/views/$(FLOW_VARIANT)
+VIEWS_CORNERS := SS TT FF
+VIEWS_THREADS := 4
+VIEWS_TIME = /usr/bin/time -a -o $(VIEWS_DIR)/logs/cost.txt -f "$(1)\t%e s\t%M KB"
+VIEWS_RUN = $(ORFS_AT)$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) LOG_DIR=$(VIEWS_DIR)/logs run
+TECH_LEF := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
+# Named through a variable, because make -n runs any line that names
+# $(MAKE) itself, and this one would start a sign-off.
+VIEWS_AFTER_SIGNOFF = $(MAKE) --no-print-directory views
+
+views: setup
+	test -f $(RESULTS)/6_final.odb
+	test -f $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc logs)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/gds/rbi.gds
+	cp $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(VIEWS_DIR)/sdc/
+	sed '/^[[:space:]]*set_driving_cell/d' $(ROOT)/constraints/func.sdc > $(VIEWS_DIR)/sdc/func_abstract.sdc
+	! grep -q set_driving_cell $(VIEWS_DIR)/sdc/func_abstract.sdc
+	$(call VIEWS_TIME,layout) $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/views_layout.tcl RUN_LOG_NAME_STEM=layout
+	cd $(VIEWS_DIR)/spef && for corner in $(VIEWS_CORNERS); do ln -f rbi.spef rbi_$$corner.spef; done && rm rbi.spef
+	$(call VIEWS_TIME,lef) $(PYTHON_EXE) $(ROOT)/scripts/lef_abstract.py $(VIEWS_DIR)/lef/rbi_unshaped.lef $(VIEWS_DIR)/lef/m7_stripes.txt $(TECH_LEF) $(VIEWS_DIR)/gds/rbi.gds $(VIEWS_DIR)/lef/rbi.lef
+	$(PYTHON_EXE) $(ROOT)/scripts/lef_check.py $(VIEWS_DIR)/lef/rbi.lef $(VIEWS_DIR)/lef/m7_stripes.txt | tee $(VIEWS_DIR)/logs/lef_check.txt
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call VIEWS_TIME,timing $$corner) $(VIEWS_RUN) VIEWS_CORNER=$$corner RUN_SCRIPT=$(ROOT)/scripts/views_timing.tcl RUN_LOG_NAME_STEM=timing_$$corner || exit 1; \
+	  $(PYTHON_EXE) $(ROOT)/scripts/check_abstract.py $(VIEWS_DIR)/lib/rbi_func_$$corner.lib $(VIEWS_DIR)/lib/rbi_func_$$corner.ports.txt | tee $(VIEWS_DIR)/logs/check_abstract_$$corner.txt || exit 1; \
+	done
+# The checks must reject the LEF before its stripes are opened, and the
+# slow abstract against the fast corner's timing.
+	! $(PYTHON_EXE) $(ROOT)/scripts/lef_check.py $(VIEWS_DIR)/lef/rbi_unshaped.lef $(VIEWS_DIR)/lef/m7_stripes.txt > $(VIEWS_DIR)/logs/lef_check_unshaped.txt
+	! $(PYTHON_EXE) $(ROOT)/scripts/check_abstract.py $(VIEWS_DIR)/lib/rbi_func_SS.lib $(VIEWS_DIR)/lib/rbi_func_FF.ports.txt > $(VIEWS_DIR)/logs/check_abstract_crossed.txt
+	cat $(VIEWS_DIR)/logs/cost.txt
+
 # Full build to GDS, sign-off and our own checks; hours, outside CI
 signoff: setup
 	$(ORFS) grt
+	$(ROOT)/scripts/route_memory.sh $(ROUTE_MEMORY_GIB)
 	$(ORFS_AT)$(ROUTE_CORES) route
 	$(ORFS) finish
 	$(MAKE) check-floorplan
@@ -129,7 +170,7 @@ signoff: setup
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
 	$(MAKE) memory-slack
-	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES) --record
+	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_AFTER_SIGNOFF) && exit $$verdict
 
 # ECO
 # make eco FLOW_VARIANT=V repairs the routed database of V into variant
