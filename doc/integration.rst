@@ -354,7 +354,31 @@ Views
    * - SPEF
      - parasitics of the routed block at each corner
    * - SDC
-     - the functional and the shift mode
+     - the functional and the shift mode, and the functional mode without
+       ``set_driving_cell``, from which the timing abstracts are written
+
+Each view comes from the signed-off database, and ``make signoff`` writes
+them after the verdict. Two checks run with every ``make views``:
+
+- The LEF check parses the abstract and fails if an M7 blockage or pin
+  touches a reserved stripe, if a stripe is not open from the south edge to
+  the north edge, or if M1 to M6 and M8 are not blocked over the block.
+  Each opening is 0.072 um wider than its stripe on both sides, the spacing
+  that a wide M7 shape needs from a thin wire.
+- The abstract check compares every port arc of each Liberty abstract
+  (setup and hold at the ``site_`` inputs, ``pos_ready`` and the APB inputs,
+  clock to output at ``site_ready``, the ``pos_`` outputs and the APB
+  outputs) with the block's own timing on the extracted design at the same
+  corner, without derates, input drivers or output loads. Arcs must agree
+  within 1 ps. On run ``r4`` all 1,208 arcs agreed within 0.002 ps at each
+  corner.
+
+The timing abstract keeps only the latest clock to output of each port. On
+``r4`` the block's earliest output arrival came up to 26.2 ps (SS), 20.0 ps
+(TT) and 16.6 ps (FF) before that figure, at ``pos_data`` and
+``site_ready``, so a hold check at the top on these outputs must allow that
+much. The abstracts model the functional mode only; scan ports are present
+but not timed.
 
 Open items
 ----------
