@@ -1,6 +1,9 @@
 # Hooks of this flow sit beside this script.
 set ::rbi_hooks [file dirname [file normalize [info script]]]
 
+# CLOCK LEAVES NEAR THEIR REGISTERS
+source [file join $::rbi_hooks clock_split.tcl]
+
 # CLOCK LEAF BALANCING
 # Delay cells in front of early leaf drivers (flow/clock_balance.tcl).
 source [file join $::rbi_hooks clock_balance.tcl]
