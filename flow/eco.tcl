@@ -1,10 +1,20 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # SETTINGS
+# Slack margins are in ps, the library's unit. The ECO times the same
+# extraction as sign-off, so its margins stay small. The setup margin is
+# the repair's target; a swap for hold or slew needs only positive slack.
 set source_dir $::env(ECO_SOURCE_DIR)
-set route_threads [expr {[env_var_exists_and_non_empty ECO_ROUTE_THREADS] ? $::env(ECO_ROUTE_THREADS) : 8}]
-set repair_steps [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : "design setup hold"}]
-set repair_limits [expr {[env_var_exists_and_non_empty ECO_REPAIR_LIMITS] ? $::env(ECO_REPAIR_LIMITS) : ""}]
+set route_threads [expr {[env_var_exists_and_non_empty ECO_ROUTE_THREADS] ? $::env(ECO_ROUTE_THREADS) : 4}]
+set setup_margin 2
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 1}]
+# Buffers are off unless asked for, because no routing of their nets has
+# yet finished on r4.
+set buffer_limit [expr {[env_var_exists_and_non_empty ECO_HOLD_BUFFERS] ? $::env(ECO_HOLD_BUFFERS) : 0}]
+set slew_buffer_limit [expr {[env_var_exists_and_non_empty ECO_SLEW_BUFFERS] ? $::env(ECO_SLEW_BUFFERS) : 0}]
+set slew_buffer BUFx12f_ASAP7_75t_L
+set slvt_limit 0.28
+set started [clock seconds]
 
 # LOAD
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,6 +33,32 @@ set block [ord::get_db_block]
 # OpenRCX has one rules file, so the same SPEF serves both corners.
 define_process_corner -ext_model_index 0 X
 
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin $slack
+    }
+  }
+  return $pins
+}
+
+# Standard cells and SLVT cells among them
+proc flavour_counts {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  return [list $cells $slvt]
+}
+
 proc extract_and_report {stage} {
   set spef $::env(OBJECTS_DIR)/5_4_eco_$stage.spef
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -40,6 +76,8 @@ proc extract_and_report {stage} {
   }
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
+  lassign [flavour_counts [ord::get_db_block]] cells slvt
+  dict set figures slvt [expr {double($slvt) / $cells}]
   puts "ECO $stage timing"
   report_tns -digits 1
   report_wns -digits 1
@@ -51,6 +89,10 @@ proc extract_and_report {stage} {
 
 set before [extract_and_report before]
 est::set_parasitics_src detailed_routing
+
+# The global router's callbacks see every master swap and crash unless an
+# incremental session is open, so one is opened before any change.
+log_cmd global_route -start_incremental
 
 # PLACEMENT SNAPSHOT
 # Master, location and pin nets of a cell, to find the nets whose pins
@@ -66,67 +108,214 @@ proc instance_record {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
-# REPAIR
-log_cmd remove_fillers
 set initial [dict create]
-set locked {}
 foreach inst [$block getInsts] {
   dict set initial [$inst getName] [instance_record $inst]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+}
+
+# THRESHOLD-VOLTAGE TWINS
+# ASAP7 draws the R, L and SL flavours of a cell on one layout, so a swap
+# between them keeps every pin and wire in place.
+set flavours {SL L R}
+
+proc twin {inst step} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$stem[lindex $::flavours $index]]
+  if {[llength $cell] == 0} {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+# Worst slack over a cell's outputs
+proc output_slack {inst min_max} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_$min_max])}]
+  }
+  return $worst
+}
+
+proc setup_wns {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+# Cells of a path's data part, from the capturing end back to the launching
+# register or port
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [$pin instance]
+    if {[catch {sta::sta_to_db_inst $inst} db_inst] || $db_inst eq "NULL" || $db_inst eq ""} break
+    set master [$db_inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} break
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# SETUP BY SWAPS
+# Only the swap move is allowed, so no cell changes its footprint.
+log_cmd repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+  -skip_last_gasp -verbose
+
+# HOLD BY SWAPS
+# Each cell on a failing hold path is made one flavour slower at a time,
+# and the swap is kept only where the cell's own setup slack stays positive
+# and the block's worst setup slack gets no worse. Path objects do not
+# survive a swap, so the endpoints and their cells are listed first.
+set hold_paths {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+  set cells {}
+  foreach inst [data_cells $path_end] {
+    lappend cells [get_full_name $inst]
+  }
+  lappend hold_paths [get_full_name [$path_end pin]] $cells
+}
+set hold_swaps 0
+set hold_tried 0
+foreach {end_name cell_names} $hold_paths {
+  set end_pin [get_pins $end_name]
+  if {[get_property $end_pin slack_min] >= $hold_margin} continue
+  set candidates {}
+  foreach name $cell_names {
+    lappend candidates [list $name [output_slack [get_cells $name] max]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    set inst [get_cells [lindex $entry 0]]
+    while {[get_property $end_pin slack_min] < $hold_margin} {
+      set cell [twin $inst 1]
+      if {$cell eq ""} break
+      set original [lindex [get_lib_cells -quiet */[get_property $inst ref_name]] 0]
+      set wns_before [setup_wns]
+      set hold_before [get_property $end_pin slack_min]
+      incr hold_tried
+      replace_cell $inst $cell
+      if {[output_slack $inst max] < 0 || [setup_wns] < min($wns_before, 0)
+          || [get_property $end_pin slack_min] <= $hold_before} {
+        replace_cell $inst $original
+        break
+      }
+      incr hold_swaps
+    }
+    if {[get_property $end_pin slack_min] >= $hold_margin} break
   }
 }
+utl::info FLW 902 "ECO: $hold_swaps hold swaps kept of $hold_tried tried on [expr {[llength $hold_paths] / 2}] endpoints."
 
-log_cmd global_route -start_incremental
+# SLEW BY SWAPS
+# The driver of each net with a slew miss is made one flavour faster while
+# the SLVT share allows it and its hold slack stays within the margin.
+set slew_swaps 0
+set drivers [dict create]
+foreach {pin slack} [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [$driver instance]] 1
+  }
+}
+lassign [flavour_counts $block] cells slvt
+foreach name [dict keys $drivers] {
+  set inst [get_cells $name]
+  set cell [twin $inst -1]
+  if {$cell eq ""} continue
+  set to_slvt [string match *_ASAP7_75t_SL [get_name $cell]]
+  if {$to_slvt && $slvt + 1 > $slvt_limit * $cells} continue
+  set count_before [sta::max_slew_violation_count]
+  set original [get_lib_cells -quiet */[get_property $inst ref_name]]
+  replace_cell $inst $cell
+  if {[output_slack $inst min] < $hold_margin || [sta::max_slew_violation_count] >= $count_before} {
+    replace_cell $inst [lindex $original 0]
+    continue
+  }
+  incr slew_swaps
+  incr slvt $to_slvt
+}
+utl::info FLW 903 "ECO: $slew_swaps slew swaps kept for [dict size $drivers] drivers."
 
-# The global routes that the router rebuilds from short detailed wires miss
-# pins (u_frame/net28119 in r1), and buffering along them stops with
-# RSZ-0074 or crashes in buffer removal. repair_design therefore works on
-# Steiner estimates of the nets it changes, with the extracted parasitics
-# kept on all others, and setup repair only sizes, swaps pins and clones.
-if {"design" in $repair_steps} {
-  est::set_parasitics_src placement
-  repair_design_helper
-  est::set_parasitics_src detailed_routing
+# BUFFERS
+# A net whose slew misses outlast the swaps gets one buffer at the centre
+# of its failing loads, and hold misses that outlast the swaps get delay
+# buffers, at most buffer_limit of them. Only the nets of these buffers
+# are routed again.
+set slew_nets [dict create]
+foreach {pin slack} [slew_violators] {
+  dict lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
 }
-if {"setup" in $repair_steps} {
-  repair_timing_helper -setup -skip_buffering -skip_buffer_removal {*}$repair_limits
+set hold_failing [expr {[sta::worst_slack_cmd min] * 1e12 < $hold_margin && $buffer_limit > 0}]
+set slew_buffering [expr {[dict size $slew_nets] > 0 && [dict size $slew_nets] <= $slew_buffer_limit}]
+set netlist_changed [expr {$hold_failing || $slew_buffering}]
+if {$netlist_changed} {
+  log_cmd remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
 }
-if {"hold" in $repair_steps} {
+if {$slew_buffering} {
+  set index 0
+  dict for {net loads} $slew_nets {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $loads {
+      set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $loads])}]] \
+                    [ord::dbu_to_microns [expr {round($sum_y / [llength $loads])}]]]
+    log_cmd insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $loads] \
+      -location $location -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    incr index
+  }
+  utl::info FLW 905 "ECO: $index slew buffers, [sta::max_slew_violation_count] slew pins left."
+}
+if {$hold_failing} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  repair_timing_helper -hold {*}$repair_limits
+  set percent [expr {100.0 * $buffer_limit / [llength [$block getInsts]]}]
+  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $percent -verbose
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
-
-# Cells resized while locked are freed, so that legalization can move
-# them off their neighbours.
-set resized 0
-foreach inst $locked {
-  set name [$inst getName]
-  if {[dict exists $initial $name] && [[$inst getMaster] getName] ne [lindex [dict get $initial $name] 0]} {
-    $inst setPlacementStatus PLACED
-    incr resized
+if {$netlist_changed} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  log_cmd detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  check_placement -verbose
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-log_cmd detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
-# NETS TO REROUTE
+# CHANGES
+# A change of flavour alone needs no routing. Any other change of master,
+# place or pin net sends the nets at that cell to the router.
 set touched [dict create]
 set added 0
+set swapped 0
+set resized 0
+set swap_list {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [instance_record $inst]
   if {![dict exists $initial $name]} {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     incr added
     foreach {pin net} [lindex $now 3] { dict set touched $net 1 }
     continue
@@ -134,7 +323,15 @@ foreach inst [$block getInsts] {
   set was [dict get $initial $name]
   dict unset initial $name
   if {$now eq $was} continue
-  if {[lrange $now 0 2] ne [lrange $was 0 2]} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [lindex $now 0] {} stem_now
+  regsub {_ASAP7_75t_(SL|L|R)$} [lindex $was 0] {} stem_was
+  if {$stem_now eq $stem_was && [lrange $now 1 end] eq [lrange $was 1 end]} {
+    incr swapped
+    lappend swap_list "$name [lindex $was 0] -> [lindex $now 0]"
+    continue
+  }
+  if {[lrange $now 1 2] ne [lrange $was 1 2] || $stem_now ne $stem_was} {
+    incr resized
     foreach {pin net} [lindex $was 3] { dict set touched $net 1 }
     foreach {pin net} [lindex $now 3] { dict set touched $net 1 }
     continue
@@ -150,73 +347,202 @@ foreach inst [$block getInsts] {
     if {![dict exists [lindex $now 3] $pin]} { dict set touched $net 1 }
   }
 }
-set removed [dict size $initial]
+set removed 0
 dict for {name was} $initial {
+  set master [[ord::get_db] findMaster [lindex $was 0]]
+  if {$master ne "NULL" && [$master getType] eq "CORE_SPACER"} continue
+  incr removed
   foreach {pin net} [lindex $was 3] { dict set touched $net 1 }
+}
+foreach line $swap_list { puts "ECO swap $line" }
+utl::info FLW 901 "ECO: $swapped flavour swaps, $added cells added, $resized moved or resized, $removed removed, [dict size $touched] nets to reroute."
+
+# ROUTING OF THE CHANGED NETS
+# The routed database keeps the global router's guides for every net, and
+# the detailed router assigns tracks to, and builds its first passes over,
+# whatever has guides. Guides are therefore kept for the changed nets only.
+proc wire_prints {block skip} {
+  set prints [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set prints [$net getName] none
+    } else {
+      dict set prints [$net getName] [list [$wire getLength] [$wire count]]
+    }
+  }
+  return $prints
 }
 
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-utl::info FLW 901 "ECO: $added cells added, $resized resized, $removed removed, $rerouted nets to reroute."
-
-log_cmd global_route -end_incremental
-
-# DETAILED ROUTING
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-file delete $drc_report
-set route_args [list -output_drc $drc_report -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-set_thread_count $route_threads
-log_cmd detailed_route {*}$route_args
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
-  set iteration 0
-  while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr iteration
-  }
-}
-set_thread_count $::env(NUM_CORES)
-
-# Markers left by the last pass of the router
 set route_violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} { incr route_violations }
+set others_changed 0
+set route_seconds 0
+if {$netlist_changed} {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  close $report
+  # The global router also takes the nets of swapped cells as changed. Any
+  # net it leaves without wires is routed with the others.
+  log_cmd global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] 1
+      incr rerouted
+      continue
+    }
+    $net clearGuides
+  }
+  set prints [wire_prints $block $touched]
+
+  # The router's first passes build a worker on every gcell of the grid,
+  # each loading all the wires under it. The changed nets are therefore
+  # grouped into clusters whose guide boxes, widened by ten gcells, meet,
+  # and each cluster is routed alone with the grid cut down to its box.
+  # The other changed nets lose their guides for that route and get them
+  # back after it.
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set clusters {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} continue
+    set box [list 1e12 1e12 -1 -1]
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set box [list [expr {min([lindex $box 0], [$rect xMin] - 10 * $step_x)}] \
+                 [expr {min([lindex $box 1], [$rect yMin] - 10 * $step_y)}] \
+                 [expr {max([lindex $box 2], [$rect xMax] + 10 * $step_x)}] \
+                 [expr {max([lindex $box 3], [$rect yMax] + 10 * $step_y)}]]
+    }
+    set names [list $name]
+    set merged 1
+    while {$merged} {
+      set merged 0
+      set kept {}
+      foreach cluster $clusters {
+        lassign [lindex $cluster 0] x0 y0 x1 y1
+        if {$x0 <= [lindex $box 2] && [lindex $box 0] <= $x1 && $y0 <= [lindex $box 3] && [lindex $box 1] <= $y1} {
+          set box [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
+                     [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+          lappend names {*}[lindex $cluster 1]
+          set merged 1
+        } else {
+          lappend kept $cluster
+        }
+      }
+      set clusters $kept
+    }
+    lappend clusters [list $box $names]
+  }
+
+  # Pin access for the new cells, once for all clusters
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set route_start [clock seconds]
+  log_cmd pin_access {*}$access_args
+  set_thread_count $route_threads
+
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set route_args [list -verbose 1 -no_pin_access]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set index 0
+  foreach cluster $clusters {
+    lassign [lindex $cluster 0] x0 y0 x1 y1
+    set names [lindex $cluster 1]
+    set saved {}
+    foreach name [dict keys $touched] {
+      if {[lsearch -exact $names $name] >= 0} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        lappend saved [list $net [$guide getLayer] [$guide getViaLayer] \
+                         [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$guide isCongested]]
+      }
+      $net clearGuides
+    }
+    set first_x [expr {max(0, int(($x0 - [lindex $grid_x 0]) / $step_x))}]
+    set first_y [expr {max(0, int(($y0 - [lindex $grid_y 0]) / $step_y))}]
+    set last_x [expr {min([llength $grid_x], int(ceil(double($x1 - [lindex $grid_x 0]) / $step_x)))}]
+    set last_y [expr {min([llength $grid_y], int(ceil(double($y1 - [lindex $grid_y 0]) / $step_y)))}]
+    $grid resetGrid
+    $grid addGridPatternX [expr {[lindex $grid_x 0] + $first_x * $step_x}] [expr {$last_x - $first_x}] $step_x
+    $grid addGridPatternY [expr {[lindex $grid_y 0] + $first_y * $step_y}] [expr {$last_y - $first_y}] $step_y
+    utl::info FLW 904 "ECO: cluster $index, [llength $names] nets, window of [expr {$last_x - $first_x}] x [expr {$last_y - $first_y}] gcells."
+    set report $drc_report.$index
+    file delete $report
+    log_cmd detailed_route -output_drc $report {*}$route_args
+    $grid resetGrid
+    $grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] $step_x
+    $grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] $step_y
+    foreach entry $saved {
+      lassign $entry net layer via_layer gx0 gy0 gx1 gy1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] $congested
+    }
+    if {[file exists $report]} {
+      set file [open $report]
+      foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" $line]} { incr route_violations }
+      }
+      close $file
+    }
+    incr index
+  }
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  set_thread_count $::env(NUM_CORES)
+
+  # Wires of nets the ECO did not touch, against their state before routing
+  dict for {name print} [wire_prints $block $touched] {
+    if {![dict exists $prints $name] || [dict get $prints $name] ne $print} {
+      incr others_changed
+    }
+  }
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
-# FILL AND WRITE
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# WRITE
 log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 set after [extract_and_report after]
 
 # SUMMARY
+set peak 0
+set status [open /proc/self/status]
+foreach line [split [read $status] "\n"] {
+  regexp {^VmHWM:\s+(\d+)} $line -> peak
+}
+close $status
 puts "ECO summary"
-puts [format "  cells added %d, resized %d, removed %d" $added $resized $removed]
-puts [format "  nets rerouted %d, router violations %d" $rerouted $route_violations]
+puts [format "  swaps %d (hold %d, slew %d, rest setup), cells added %d, moved or resized %d, removed %d" \
+  $swapped $hold_swaps $slew_swaps $added $resized $removed]
+puts [format "  nets rerouted %d, other nets whose wires changed %d, router violations %d" \
+  $rerouted $others_changed $route_violations]
+puts [format "  detailed route %d s, stage %d s, peak memory %.1f GB" \
+  $route_seconds [expr {[clock seconds] - $started}] [expr {$peak / 1048576.0}]]
 puts [format "  %-6s %-5s %10s %10s %10s %10s" corner check "WNS before" "TNS before" "WNS after" "TNS after"]
 foreach corner $::env(CORNERS) {
   foreach check {setup hold} {
@@ -225,5 +551,6 @@ foreach corner $::env(CORNERS) {
       [dict get $after $corner $check wns] [dict get $after $corner $check tns]]
   }
 }
-puts [format "  slew violations %d -> %d, capacitance violations %d -> %d" \
-  [dict get $before slew] [dict get $after slew] [dict get $before capacitance] [dict get $after capacitance]]
+puts [format "  slew violations %d -> %d, capacitance violations %d -> %d, SLVT share %.1f%% -> %.1f%%" \
+  [dict get $before slew] [dict get $after slew] [dict get $before capacitance] [dict get $after capacitance] \
+  [expr {100 * [dict get $before slvt]}] [expr {100 * [dict get $after slvt]}]]

@@ -1,0 +1,210 @@
+ECO stage on the routed database
+================================
+
+``make eco FLOW_VARIANT=V`` runs flow/eco.tcl on the routed database of
+``V`` and writes variant ``V_eco``, whose ``5_route.odb`` and
+``5_route.sdc`` the final stage and sign-off then read. The stage works in
+this order:
+
+- It reads ``5_route.odb``, extracts it with the platform's OpenRCX rules,
+  reads the SPEF for both corners and reports the figures before any change.
+- Setup is repaired by threshold-voltage swaps alone
+  (``repair_timing -setup -sequence vt_swap``, with pin swaps, cloning,
+  buffering, buffer removal, sizing down and the last gasp turned off),
+  towards a margin of 2 ps.
+- Hold misses are repaired by swapping cells on the failing data path to
+  the next slower flavour (SL to L to R), the cell with the most setup
+  slack first. A swap is kept only when the endpoint's hold slack improves,
+  the cell's own setup slack stays positive and the block's worst setup
+  slack gets no worse.
+- Each net with slew misses gets its driver swapped to the next faster
+  flavour while the SLVT share stays under 28% and the driver's hold slack
+  stays within the margin.
+- What the swaps leave can be buffered: one buffer at the centre of the
+  failing loads of each slew net when no more than ``ECO_SLEW_BUFFERS``
+  nets are left, and up to ``ECO_HOLD_BUFFERS`` delay buffers for hold.
+  Fillers are then removed, the unchanged cells locked and the new cells
+  legalized. Both settings are 0 by default, for the reason given below.
+- Only the nets whose pins changed or moved are routed again (see below).
+  With swaps alone nothing is routed, since ASAP7 draws the R, L and SL
+  flavours of a cell on one layout.
+- It writes the database and the SDC, extracts again and prints the
+  figures after the change, the swaps, the buffers, the rerouted nets, the
+  router's markers, the time and the peak memory.
+
+Why the r4 trial routed the whole block
+---------------------------------------
+
+The first trial on ``r4`` added 204 hold buffers and sent 764 nets to the
+router, which then worked on the whole die:
+
+.. code-block:: text
+
+   [INFO FLW-0901] ECO: 364 cells added, 9 resized, 0 removed, 764 nets to reroute.
+   [INFO DRT-0267] cpu time = 01:07:33, elapsed time = 00:16:54, memory = 8295.09 (MB), peak = 8368.38 (MB)
+   [INFO DRT-0157] Number of guides:     1505991
+   [INFO DRT-0184] Done with 643347 vertical wires in 11 frboxes and 502069 horizontal wires in 6 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:06:04, memory = 28695.36 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:13:27, memory = 36206.00 (MB).
+
+The full route of ``r4`` read 1,504,330 guides. The routed database keeps
+the global router's guides for every net (179,763 nets carry them in
+``r4/5_route.odb``), and ``global_route -end_incremental`` adds new ones
+only for the changed nets. The detailed router reads the guides of every
+net, assigns tracks to all of them (1.15 million wires, as in a full
+route), and runs its first iteration over every tile of the die. Nets that
+still have wires are left alone only in the first three iterations (the
+router's source, and the OpenROAD issue "New Incremental Routing broke
+detailed routing"), but every tile's worker still loads all the wires
+under it, and memory grew as in a full route. Pin access, 17 minutes at
+four threads, also covered every instance.
+
+Routing only the changed nets
+-----------------------------
+
+We tried three ways on ``r4``, each with two or three buffers
+(``BUFx2``) put in front of flop inputs and the rest of the design
+locked, at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - guides
+     - pin access
+     - track assignment
+     - first iteration
+   * - A, guides of the changed nets only, ``-no_pin_access``
+     - 40
+     - skipped
+     - not reached
+     - crash in ``GuideProcessor::coverPins``: the new cells have no access points
+   * - B, guides of the changed nets only
+     - 40
+     - 15 min 45 s, 5.3 GB
+     - 33 wires
+     - whole die, 5.5 to 14.2 GB in three minutes before 10%, stopped
+   * - C, as B, gcell grid cut to the nets' guides plus ten gcells
+     - 23
+     - 16 min 14 s, 5.3 GB
+     - 19 wires, one frbox
+     - 20% after 2 s, 10.3 GB, stopped by our memory watch at 12 GB
+
+Guides alone cut the track assignment to the changed nets, but the first
+iteration still covers every gcell of the grid. With the grid cut down to
+a window around the changed nets, the first iteration covered only that
+window. The stage therefore routes the changed nets in clusters whose
+guide boxes, widened by ten gcells, meet: for each cluster the grid is set
+to the cluster's box, the other changed nets lose their guides for that
+route, and both are given back afterwards. Pin access runs once for all
+clusters, and each route then takes ``-no_pin_access``.
+
+Then the routing of two slew buffers on ``r4`` with this scheme
+(``ECO_SLEW_BUFFERS=4``) gave one cluster:
+
+.. code-block:: text
+
+   [INFO FLW-0905] ECO: 2 slew buffers, 0 slew pins left.
+   [INFO FLW-0901] ECO: 173 flavour swaps, 2 cells added, 0 moved or resized, 0 removed, 4 nets to reroute.
+   [INFO DRT-0267] cpu time = 01:06:29, elapsed time = 00:16:38, memory = 8535.13 (MB), peak = 8602.98 (MB)
+   [INFO FLW-0904] ECO: cluster 0, 4 nets, window of 155 x 34 gcells.
+   [INFO DRT-0157] Number of guides:     41
+   [INFO DRT-0184] Done with 23 vertical wires in 4 frboxes and 16 horizontal wires in 1 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+
+The first iteration then grew from 9.8 GB to 20.5 GB in six seconds at
+four threads, and from 9.8 GB to 16.9 GB in two minutes at one thread,
+without reaching its first 10%. Both runs were stopped, to keep the machine
+for run ``r5``. So the window bounds the router's area, its guides and its
+track assignment, but not yet its memory, and no buffered ECO has been
+routed to the end. Buffers are therefore off by default
+(``ECO_HOLD_BUFFERS`` and ``ECO_SLEW_BUFFERS`` are 0); with them off, the
+stage changes no wire.
+
+One more trap: after ``read_db`` the global router's callbacks see every
+master swap, and ``repair_timing`` crashed in
+``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster`` until the
+stage opened ``global_route -start_incremental`` before the first change.
+
+Hold margin
+-----------
+
+Sign-off of ``r4`` read -35.70 ps of setup at SS and -1.44 ps of hold at FF.
+The stage's own extraction, before any change, read the same -35.7 ps and
+-1.4 ps, and the timer on the
+flow's ``6_final.spef`` read -35.70 ps and -1.44 ps. The ECO therefore
+times what sign-off times, and its hold margin only has to cover the
+rounding of the reports, so we take 1 ps. The flow repairs hold to 10 ps on
+estimated wires after global routing, and extraction still found one miss
+of 1.4 ps there.
+
+Run r4_eco
+----------
+
+``make eco FLOW_VARIANT=r4 NUM_CORES=4 ECO_ROUTE_THREADS=4`` on
+``r4/5_route.odb``, with the defaults above, took 10 minutes at a peak of
+8.8 GB:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+   final | 0 | 174 | 0 | 0 | 0 | +0.0% | 2.204 | -37394.2 | 0.0 | 0 | g_reduce\[1\].u_lane/lever\[2\]\[14\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 174 instances: 0 up, 0 up match, 0 down, 174 VT
+   [INFO FLW-0902] ECO: 1 hold swaps kept of 1 tried on 1 endpoints.
+   [INFO FLW-0903] ECO: 2 slew swaps kept for 3 drivers.
+   [INFO FLW-0901] ECO: 177 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted, ECO's own timer)
+     - before
+     - after
+   * - setup WNS / TNS at SS (ps)
+     - -35.7 / -1,298.8
+     - 0.0 / 0.0 (worst slack +7.7)
+   * - setup WNS at FF (ps)
+     - 0.0
+     - 0.0
+   * - hold WNS at SS (ps)
+     - 0.0
+     - 0.0
+   * - hold WNS / TNS at FF (ps)
+     - -1.4 / -1.4
+     - 0.0 / 0.0 (worst slack +2.0)
+   * - pins over the slew limit, both corners
+     - 95
+     - 47
+   * - capacitance misses
+     - 0
+     - 0
+   * - SLVT share of standard cells
+     - 3.0%
+     - 3.1%
+   * - cells swapped / added / moved
+     - 0 / 0 / 0
+     - 177 / 0 / 0
+   * - nets rerouted
+     - 0
+     - 0
+
+Of the 177 swaps, 111 went from R to SL and 64 from L to SL (setup and
+slew), one from R to L, and one, ``u_store_mom/u_bank_hi/place37275``
+on the path into the SRAM's ``ce_in``, from L to R for the hold miss. No wire
+changed. The 47 slew pins left lie on two nets whose drivers the swaps could
+not help. They need the buffered route above.
+
+Not done
+--------
+
+- ``make orfs-finish FLOW_VARIANT=r4_eco`` and sign-off with
+  ``-D variant=r4_eco`` were not run, so sign-off's figures after the ECO
+  (shift mode included, which the stage does not time) are still to come.
+- No buffered ECO was routed to the end (see above). Pin access alone
+  takes 16 minutes at four threads on this block, since the router offers
+  no pin access for single cells.
+- The stage's extraction is kept in the written database, which grew from
+  293 MB to 380 MB.
