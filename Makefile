@@ -106,13 +106,18 @@ ci:
 ci-simulation:
 	signoff run signoff/rbi.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 
-# The flow's own makefile does not take parallel jobs.
+# CI places a variant of its own, without routability-driven mode or the
+# flow's metrics, since no check before routing judges either. Timing-driven
+# mode stays. Its repair buffers the scan enable, which the floorplan check
+# otherwise traces in quadratic time.
+CI_FLOW := FLOW_VARIANT=ci GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+
+# The flow's own makefile does not take parallel jobs. The checks after
+# placement only read the database, so they run side by side.
 ci-flow:
 	$(MAKE) -j1 fourstate
-	$(MAKE) -j1 global-place
-	$(MAKE) -j1 early
-	$(MAKE) -j1 check-floorplan
-	$(MAKE) -j1 scan-shift
+	$(MAKE) -j1 global-place $(CI_FLOW)
+	$(MAKE) -j3 --output-sync=target early check-floorplan scan-shift $(CI_FLOW)
 
 # Insertion delay and skew after the tree, over all and over port registers
 clock-report: setup
@@ -134,7 +139,7 @@ VIEWS_RUN = $(ORFS_AT)$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) LOG_DIR=$(VIEWS_DI
 TECH_LEF := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
 # Named through a variable, because make -n runs any line that names
 # $(MAKE) itself, and this one would start a sign-off.
-VIEWS_AFTER_SIGNOFF = $(MAKE) --no-print-directory views
+VIEWS_AFTER_SIGNOFF = $(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
 
 views: setup
 	test -f $(RESULTS)/6_final.odb
@@ -164,23 +169,26 @@ signoff: setup
 	$(ORFS) grt
 	$(ROOT)/scripts/route_memory.sh $(ROUTE_MEMORY_GIB)
 	$(ORFS_AT)$(ROUTE_CORES) route
-	$(ORFS) finish
+	$(MAKE) eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
 	$(MAKE) check-floorplan
 	$(MAKE) fourstate
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
-	$(MAKE) memory-slack
-	signoff run signoff/rbi.toml -D variant=$(FLOW_VARIANT) --out build/signoff -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_AFTER_SIGNOFF) && exit $$verdict
+	$(MAKE) memory-slack FLOW_VARIANT=$(ECO_VARIANT)
+	signoff run signoff/rbi.toml -D variant=$(ECO_VARIANT) --out build/signoff -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_AFTER_SIGNOFF) && exit $$verdict
 
 # ECO
 # make eco FLOW_VARIANT=V repairs the routed database of V into variant
 # V_eco, and make orfs-finish FLOW_VARIANT=V_eco then runs the final stage
-# alone. The earlier results are copied and touched in stage order,
+# alone; make signoff does both and signs off V_eco. The earlier results are copied and touched in stage order,
 # clock_period.txt first because synthesis depends on it, so that make
 # rebuilds none of them.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
-ECO_ROUTE_THREADS ?= 8
+# The stage swaps cells in place and routes nothing unless buffers are
+# allowed (ECO_SLEW_BUFFERS, ECO_HOLD_BUFFERS in flow/eco.tcl).
+ECO_ROUTE_THREADS ?= 4
 
 .PHONY: eco
 eco: setup
@@ -188,7 +196,7 @@ eco: setup
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(filter-out $(RESULTS)/5_route.% $(RESULTS)/6_%,$(wildcard $(RESULTS)/*)) $(ECO_RESULTS)/
 	cd $(ECO_RESULTS) && for file in clock_period.txt $$(ls | LC_ALL=C sort | grep -vx clock_period.txt); do touch $$file; sleep 0.01; done
-	ECO_SOURCE_DIR=$(RESULTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_SOURCE_DIR=$(RESULTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ORFS_AT)4 FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 clean-flow:
 	rm -rf $(WORK_HOME)

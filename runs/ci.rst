@@ -1,0 +1,232 @@
+CI run time
+===========
+
+CI runs the simulation checks (``signoff run --only
+lock,design,bench,coverage,mutants -j 4``) beside the flow through global
+placement and the checks on the placed database. It took 30 to 34 minutes.
+The simulation side is short, so the flow side sets the time.
+
+Where the time goes
+-------------------
+
+The flow side runs its steps one after the other. Synthesis, floorplan and
+global placement come from the ``r5`` flow logs (8 threads). The checks
+after placement come from our own runs on a copy of ``r5``'s floorplan
+(variant ``ci_h4``), with 4 threads in all beside the ``r5`` run, at a load
+average of 13 to 15 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall
+     - source
+   * - four-state simulation
+     - 0:03
+     - ``build/fourstate`` logs
+   * - synthesis
+     - 3:38
+     - ``r5`` logs
+   * - floorplan, macros, taps, grid
+     - 3:04
+     - ``r5`` logs
+   * - placement without pins, pin placement
+     - 0:29
+     - ``r5`` logs
+   * - global placement (``3_3_place_gp``)
+     - 17:51
+     - ``r5`` log
+   * - flow check
+     - 0:39
+     - ``r5`` log times
+   * - ``signoff run --early``
+     - 4:20
+     - ``ci_h4``, ``-j 2``
+   * - floorplan check
+     - 1:23
+     - on ``r5``'s placed database
+   * - scan trace and shift
+     - 3:55
+     - ``ci_h4``
+
+Global placement alone is more than half of the flow side. In ``r5`` its
+``global_placement`` command took 897 s, with timing-driven and
+routability-driven modes. The routability loop ran 11 times, each time
+reverting to the snapshot at iteration 267, and the placement ended at
+iteration 1,375 after two timing-driven repairs:
+
+.. code-block:: text
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-1003] Routability mode iteration count: 1059
+   [INFO GPL-1013] Total timing-driven delta area: 1085.73 (+4.73%)
+
+The simulation side took 4:50 in ``build/so-h1`` (design 8.8 s, bench
+69 s, coverage 70.5 s and mutants 289.7 s, partly side by side), and
+mutants alone took 6:25 in ``build/so-h1-base``.
+
+Placement modes
+---------------
+
+We ran the global placement step of ``r5`` again with 4 threads, on copies
+of its floorplan in ``ci_h4`` and ``ci_h4t`` and from synthesis in
+``ci_h4s``. Each run is the whole ``3_3_place_gp`` step, with loading,
+scan stitching and writing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - timing-driven
+     - routability-driven
+     - metrics
+     - ``global_placement``
+     - step wall
+     - step CPU (user + sys)
+     - peak memory
+   * - ``r5``
+     - 8
+     - yes
+     - yes
+     - yes
+     - 897 s
+     - 17:51
+     - 2,260 s
+     - 2.9 GB
+   * - ``ci_h4``
+     - 4
+     - no
+     - no
+     - yes
+     - 47 s
+     - 3:39
+     - 316 s
+     - 1.9 GB
+   * - ``ci_h4t``
+     - 4
+     - yes
+     - no
+     - yes
+     - 434 s
+     - 10:25
+     - 1,029 s
+     - 2.2 GB
+   * - ``ci_h4s``
+     - 4
+     - yes
+     - no
+     - no
+     - 420 s
+     - 7:58
+     - 831 s
+     - 2.2 GB
+
+None of the checks in CI judges placement quality. The flow check reads the
+constraints, macros and supplies, ``--early`` judges the constraints and the
+tap rule with ideal clocks, and the floorplan check holds the outline,
+macros, pins, the M7 reservation, chains and threshold voltages. Scan
+stitching only needs a location for each flop.
+
+Without timing-driven mode, however, the floorplan check did not finish. We
+stopped it after 606 s in its scan section, where it had taken 83 s on
+``r5``'s database. Timing-driven mode removes the synthesis buffers and its
+repair buffers the scan enable. Without it, the port buffer of ``scan_en``
+drives one net with all 22,062 scan enable pins, and the check walks that
+net's pins once for every scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - scan enable nets
+     - largest
+     - sum of squared fanouts
+   * - ``ci_h4``, no timing-driven mode
+     - 1
+     - 22,062
+     - 486,731,844
+   * - ``r5``
+     - 477
+     - 79
+     - 1,058,036
+
+So CI keeps timing-driven mode, and its netlist after placement is made as
+in the flow. Only the routability loop and the metrics reports are left
+out.
+
+What was changed
+----------------
+
+- ``ci-flow`` places a variant of its own, ``ci``, with
+  ``GPL_ROUTABILITY_DRIVEN=0`` and ``SKIP_REPORT_METRICS=1`` on the command
+  line. A local ``make ci`` therefore leaves ``base`` as the flow builds it.
+  Skipping the metrics also shortens synthesis and floorplan (``2_1``
+  took 1:07 in ``ci_h4s`` against 2:15 in ``r5``).
+- ``early``, the floorplan check and the scan shift only read the placed
+  database, so they now run side by side (``make -j3 --output-sync=target``)
+  after the flow check. On ``ci_h4t`` they took 4:43 together, and their
+  own times added up to 10:21. ``--early`` at ``-j 2`` was the longest of
+  the three, and CI runs it at ``-j 8``. When one of them fails, make
+  lets the others finish and then fails.
+- Nothing else changed. The simulation side, its mutants and its four jobs
+  are as before, since it ends long before the flow side.
+
+Before and after
+----------------
+
+``ci_h4s`` ran the flow side from synthesis with the CI settings, at 4
+threads on the loaded machine. Its netlist after synthesis is the same as
+``r5``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before
+     - after (``ci_h4s``)
+   * - synthesis
+     - 3:38 (``r5``)
+     - 3:29
+   * - floorplan to pin placement
+     - 3:33 (``r5``)
+     - 2:29
+   * - global placement
+     - 17:51 (``r5``)
+     - 7:58
+   * - flow check
+     - 0:39 (``r5``)
+     - 0:55
+   * - early, floorplan check, scan shift
+     - 9:38 one after the other
+     - 4:26 side by side
+   * - flow side
+     - 35:22 (sum, ``--early`` at ``-j 2``)
+     - 19:23
+   * - CPU, synthesis to global placement (user + sys)
+     - 2,770 s (``r5``)
+     - 1,234 s
+
+Every check passed on ``ci_h4s``: the flow check, ``--early`` (5 passed,
+SIGNOFF PARTIAL as it must be), the floorplan check and the shift of all 8
+chains. The simulation side, at 4:50 to 6:25, ends well inside the flow
+side, so CI should now take about 20 minutes.
+
+What was not measured
+---------------------
+
+- No whole CI run was made with ``.ci/run`` on a clean checkout, because it
+  needs 12 threads and the machine was loaded by the ``r5`` flow run. The
+  after figure is the sum of ``ci_h4s``'s parts at 4 threads, with the
+  simulation side beside it taken from ``build/so-h1``.
+- ``--early`` was timed at ``-j 2`` only, and global placement at 8 threads
+  only in ``r5``'s full modes.
+- Most of the remaining placement time goes to the two timing-driven
+  repairs (``global_placement`` took 434 s with them and 47 s without). A
+  single pass (``-timing_driven_net_reweight_overflow``) was not tried.
+- The thread split (8 for the flow, 4 for the simulation side) was kept.
+  Runs above 4 threads were not allowed beside ``r5``, and global placement
+  used 1.4 to 2.1 cores on average in every run above.
+- With a linear scan trace in the floorplan check, timing-driven mode could
+  also go (``ci_h4``, 3:39). CI would then judge the netlist without the
+  placer's repair buffers.
