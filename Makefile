@@ -37,7 +37,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
 ORFS = $(ORFS_AT)$(NUM_CORES)
 
-.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report memory-slack views signoff eco clean-flow orfs-%
+.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report path-groups memory-slack views signoff eco clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -123,6 +123,11 @@ ci-flow:
 clock-report: setup
 	CLOCK_REPORT_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report
 	CLOCK_REPORT_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_slew_tt.tcl RUN_LOG_NAME_STEM=4_clock_slew_tt
+
+# Worst setup slack of each group of paths on a stage's database
+PATH_GROUPS_STAGE ?= 5_1_grt
+path-groups: setup
+	PATH_GROUPS_ODB=$(RESULTS)/$(PATH_GROUPS_STAGE).odb $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/path_groups.tcl RUN_LOG_NAME_STEM=$(PATH_GROUPS_STAGE)_path_groups
 
 # Worst read slack of each SRAM macro on the routed layout
 memory-slack: setup

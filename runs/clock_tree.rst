@@ -286,3 +286,85 @@ The stage took 37 minutes. Six macros share one leaf's input net, so that
 net's wire runs along most of the macro row; a twin of the nearest leaf
 driver rather than of the nearest register's driver would shorten it (not
 tried).
+
+Run r5
+------
+
+Run ``r5`` is the first layout of the RTL of 4c9d637, in which each SRAM
+wrapper gates its macro's clock with the chip enable, so the SRAM clock pins
+are no longer taken off the tree. Each macro's gate is a sink of the
+register tree like the other 135 gates, and the tree builder leaves the one
+wire from gate to macro pin alone:
+
+.. code-block:: text
+
+   [WARNING CTS-0041] Net "u_store_vel\/u_bank_lo\/gated_clk" has 1 sinks. Skipping...
+   Clock gates sized to ICGx4: 145
+
+The first tree of ``r5`` (hook of b59c208 without the leaf spreading) gave
+clock-pin slew at TT far over the limit on the report that
+``make clock-report`` now writes from the tree's database (typical Liberty,
+placement parasitics, M5 clock wire estimate):
+
+.. code-block:: text
+
+   Clock-pin slew at TT: 22222 clock pins, worst 136.8 ps, 197 over 60 ps
+      136.8 ps  u_seq/reduce_first[3]$_DFFE_PP_/CLK
+
+The leaf that drives those nine sequencer registers was a BUFx24 at x = 92
+um with one of the tree builder's dummy loads beside it, and the registers
+at x = 199 to 212 um. The hook now cuts each register leaf into groups whose
+box has a half-perimeter of at most 50 um, puts every group but the one
+nearest the driver on a twin of the driver, moves a driver to its group
+when it stands more than 25 um away, and places each SRAM clock gate at its
+macro's pin (the site-frame gate had been left 18 um below it). On the same
+tree the slew fell to 41.5 ps with no pin over 60 ps, and the tree was then
+built again with the hook in place:
+
+.. code-block:: text
+
+   Clock leaves spread: 50 leaves, 87 twin buffers, 18 drivers moved (span 50.0 um, reach 25.0 um)
+   SRAM clock gates placed at their macros: 10
+   Clock balance leaves round 5 (1 cells): 21974 registers, min 582.8, p05 588.1, p50 599.1, p95 621.9, max 692.8 ps
+   Clock balance: 714 delay cells inserted (BUFx2_ASAP7_75t_L 639 HB1xp67_ASAP7_75t_L 61 HB2xp67_ASAP7_75t_L 14)
+   final |  4 | 948 |  55 | 1 | 45 | +0.0% | -0.292 | -38908.7 | -0.3 | 1 | (setup)
+   final |  0 |  44 |   0 | +1.8% | -21.961 | -21.961 | (hold, 10 ps margin included)
+
+   clk      all registers     21974 registers, insertion  582.1 to  692.8 ps, mean  602.2 ps, skew  110.6 ps
+   clk      port registers      290 registers, insertion  583.5 to  648.1 ps, mean  614.7 ps, skew   64.6 ps
+   apb_clk  all registers        93 registers, insertion  249.2 to  274.1 ps, mean  262.8 ps, skew   24.9 ps
+   Clock-pin slew at TT: 22222 clock pins, worst 41.5 ps, 0 over 60 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree (estimates)
+     - ``r4``
+     - ``r5``, first tree
+     - ``r5``
+   * - clock-pin slew at TT, worst
+     - 91.6 ps (65 pins over 60 ps)
+     - 136.8 ps (197 over)
+     - 41.5 ps (none over)
+   * - SRAM clock pins
+     - twins of one leaf, six on one input net
+     - each behind its own gate
+     - each behind its own gate, at the pin
+   * - port-register skew
+     - 59.7 ps
+     - 64.8 ps
+     - 64.6 ps
+   * - hold buffers after the tree
+     - 140
+     - 50
+     - 44
+
+The stage took 26 minutes of its own hook (1,559 s). The first tree's hold
+repair looked stuck (its worst endpoint, a scan input in the sequencer,
+stayed at -38 ps for 3,000 iterations while the count of tried buffers
+rose) and was stopped at iteration 5,920; the second run showed that the
+pass ends shortly after and keeps only 44 buffers, so that stop cost a rerun
+of the stage. The port-register skew, 64.6 ps on estimates against sign-off's
+47.15 ps limit on extracted wires, read 59.7 ps in ``r4`` and 33 ps at its
+sign-off; the latest registers (692.8 ps) belong to leaves whose drivers
+were moved, whose input wires are now longer, and were not examined.
