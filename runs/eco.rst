@@ -197,12 +197,29 @@ on the path into the SRAM's ``ce_in``, from L to R for the hold miss. No wire
 changed. The 47 slew pins left lie on two nets whose drivers the swaps could
 not help. They need the buffered route above.
 
+Sign-off of the ECO variant
+---------------------------
+
+``make orfs-finish FLOW_VARIANT=r4_eco`` (4 threads, 12 minutes) and then
+``signoff run signoff/rbi.toml -D variant=r4_eco --only slack,electrical``
+judged the swapped layout in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 901 s
+           fail pending/*: nothing fails under the pending row rbi:slack: remove the row
+   figures: period_ns=0.943 setup_slack_ns=0.007684 hold_slack_ns=0.001951
+   OPEN  electrical   7 of 13 items passed, 899 s
+           fail slew/func/SS: 12 pins over; worst g_rebuild[0].u_lane/_09304_/B 0.3234 ns (at most 0.32)
+           fail slew/func/FF: 47 pins over; worst g_rebuild[0].u_lane/_09304_/B 0.3377 ns (at most 0.32)
+
+Setup (+7.7 ps) and hold (+1.95 ps) are met at every corner of both modes;
+the slack check failed only because its pending row no longer applied.
+Slew is left on 12 pins at SS and 47 at FF, on the two nets named above.
+
 Not done
 --------
 
-- ``make orfs-finish FLOW_VARIANT=r4_eco`` and sign-off with
-  ``-D variant=r4_eco`` were not run, so sign-off's figures after the ECO
-  (shift mode included, which the stage does not time) are still to come.
 - No buffered ECO was routed to the end (see above). Pin access alone
   takes 16 minutes at four threads on this block, since the router offers
   no pin access for single cells.
