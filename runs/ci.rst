@@ -230,3 +230,14 @@ What was not measured
 - With a linear scan trace in the floorplan check, timing-driven mode could
   also go (``ci_h4``, 3:39). CI would then judge the netlist without the
   placer's repair buffers.
+
+Clean-clone run
+---------------
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of f2554c6 passed in
+17 minutes 47 seconds of wall time (49 minutes of user time), beside the
+``r5`` clock tree step and a finish stage on 4 threads. Every check passed:
+lock, design, bench, coverage and mutants, the four-state run, the flow
+check, ``signoff run --early`` (PARTIAL with its 5 items passed), the
+floorplan check (starting utilization 53.7%, placed 58.6%) and the scan
+shift through 8 chains of 2,757 to 2,758 flops.
