@@ -1,0 +1,85 @@
+Closure by class of violation
+=============================
+
+Run ``r4`` was the first full sign-off (SIGNOFF FAIL). We sorted its
+misses by class, fixed each at its cause and put every fix into run ``r5``,
+which starts from synthesis with the RTL of 4c9d637. ``r5`` is judged here
+on the flow's own estimates after the tree and after global routing; it has
+not been routed or signed off yet, so its column is not a sign-off figure.
+``r4_eco`` is ``r4``'s routed database after the ECO stage, signed off for
+slack and slew only (runs/eco.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``r4`` (sign-off)
+     - fix
+     - after
+   * - setup at SS
+     - -35.7 ps on 87 endpoints, from ``u_site_in/read_pointer[2]`` into
+       the reduce lanes' lever registers
+     - a read-pointer copy for each 8-bit slice of the FIFO head (RTL);
+       setup margin 20 ps at global route; Vt swaps in the ECO stage
+     - ``r5`` after the tree: -0.3 ps on 1 endpoint, and the site input's
+       worst path +3.0 ps; ``r4_eco``: +7.7 ps
+   * - estimates against extraction
+     - the repair saw -2.4 ps and 0 slew pins; extraction gave -35.7 ps and
+       82 pins
+     - slew margin 40%, slew repair after timing repair (runs/estimates.rst)
+     - see ``r5`` at global route below
+   * - slew at SS
+     - 82 pins over 320 ps, worst 389 ps
+     - as above, and driver swaps in the ECO stage
+     - ``r4_eco``: 12 pins at SS, 47 at FF (two nets)
+   * - clock-pin slew at TT
+     - 93.6 ps on 34 pins; six SRAMs on one leaf's input net
+     - a clock gate for each SRAM at its pin; leaves cut into groups of at
+       most 50 um (runs/clock_tree.rst)
+     - ``r5`` after the tree: 41.5 ps, none over 60 ps
+   * - hold at FF
+     - -1.4 ps on ``u_store_mom/u_bank_hi/u_macro/ce_in``
+     - hold swaps in the ECO stage, margin 1 ps on extracted wires
+     - ``r4_eco``: +1.95 ps in both modes
+   * - static IR drop
+     - 4.6% VDD, 7.4% VSS (old grid)
+     - the grid of 67a678b
+     - 1.37% and 2.43% on ``r2``'s layout; ``r5`` not yet routed
+   * - routing
+     - one M4 spacing marker at the type macro's corner
+     - a 2.16 um gap in the constants column
+     - ``r5`` not yet routed
+   * - ECO stage
+     - rerouted the whole die (1.5 M guides read), stopped
+     - swaps in place, no routing unless buffers are allowed
+     - ``r4_eco``: 177 swaps, 0 nets rerouted, 10 minutes
+   * - router memory
+     - 48.9 GB peak on a 48 GB machine, swap file made by hand
+     - cause found (finished workers held per batch); memory-and-swap
+       check before routing, swap file added as root
+     - runs/router_memory.rst
+   * - mutants
+     - three survivors
+     - one killed by a directed body; two shown equivalent in the bench
+     - 29 of 30 killed, 1 proved equivalent by sign-off
+
+The next groups of setup paths in ``r5`` after the tree (``make
+path-groups``, placement parasitics with the tree's M5 clock estimate, SS):
+
+.. code-block:: text
+
+   group                 slack ps  worst path
+   engine loop               -2.9  u_rotate/sine_digits[30]$_DFFE_PP_/QN -> u_rotate/g_update[1].saved_held[176]$_DFF_P_/D
+   frame                      1.4  u_frame/second_operand[7]$_DFFE_PP_/QN -> u_frame/u_multiplier.u_product.first_rows_held[28]$_DFFE_PP_/D
+   kick                      -0.3  u_kick/operand[15]$_DFF_P_/QN -> u_kick/u_multiplier.u_product.first_rows_held[24]$_DFF_P_/D
+   reduce lanes              -3.6  g_reduce[0].u_lane/round_carry[1]$_DFF_P_/QN -> g_reduce[0].u_lane/torque_low[2][23]$_SDFFCE_PN0P_/D
+   lane sum                  -2.8  g_reduce[0].u_lane/force_low[1][2]$_SDFFCE_PN0P_/QN -> u_reduce_sum/force_low[1][19]$_DFF_P_/D
+   rebuild lanes              0.1  g_rebuild[0].u_lane/second_entry[0][3]$_DFFE_PP_/QN -> ...first_rows_held[13]$_DFFE_PP_/D
+   site input                 3.0  u_seq/body_sites[0]$_DFFE_PP_/QN -> u_site_in/_8845_/ENA
+   SRAM reads               250.7  u_store_pos/u_bank_lo/u_macro/rd_out[23] -> u_regs/rsp_rdata[23]$_DFFE_PP_/D
+   SRAM writes              377.4  u_store_pos/address[0]$_DFF_P_/QN -> u_store_pos/u_bank_hi/u_macro/addr_in[0]
+
+The read pointer no longer sets the worst paths; the engine loop, the
+multiplier rows of the kick and the reduce lanes' rounding now lead, each
+within a few ps, which the repair after global routing and the ECO stage
+are for.

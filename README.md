@@ -12,104 +12,119 @@ scan, placement and clock hooks.
 
 ![Placement](doc/placed.png)
 
-Placement of the release run `r4` (RTL of fc89222, synthesis of 92f723a,
-flow of e1465dd) on its routed database, drawn by
-`scripts/draw_placement.py`; filler and tap cells are left white. Macros
-are dark grey along the north edge; the rotation engine lies under and east
-of them, the reduce lanes in the south-west, the rebuild lanes and the
-output in the south-east.
+Placement of run `r4` (RTL of fc89222, synthesis of 92f723a, flow of
+e1465dd) on its routed database, drawn by `scripts/draw_placement.py`;
+filler and tap cells are left white. Macros are dark grey along the north
+edge; the rotation engine lies under and east of them, the reduce lanes in
+the south-west, the rebuild lanes and the output in the south-east. Run
+`r5` (below) has not been routed yet, so the picture is still `r4`'s.
 
-**The block is not signed off.** The release run `r4` took the placement
-of `r3` through the tree (`make orfs-cts`), then `make signoff
-FLOW_VARIANT=r4` routed it, wrote the GDS, ran our own checks and the full
-`signoff run` in both modes, and recorded its figures in runs/signoff.csv.
-The verdict was SIGNOFF FAIL: routing fails on one marker; structure and
-drc found nothing in the layout but failed because their rows in
-signoff/pending, written for `r2`, no longer applied (those rows are now
-removed). Setup misses by 35.7 ps on 87 endpoints, hold
-at FF by 1.4 ps on one SRAM enable, 82 pins are over the slew limit, 34
-clock pins over the clock slew limit at TT, and the static IR drop is over
-its limit (below and in signoff/pending). The RTL is frozen at 272a5a8
-(doc/plan.rst, RTL freeze), with one change since, for timing (fc89222),
-which `r4` contains.
+**The block is not signed off.** The last full sign-off is run `r4`
+(SIGNOFF FAIL: setup, hold at FF, slew, clock-pin slew, IR drop and one
+router marker). This commit carries a fix for each of those classes, and
+run `r5` is the first run with them all. It was built from synthesis with
+this commit's RTL (4c9d637) and flow and judged through the clock tree and
+global routing; it has not been routed or signed off (see Open). The
+release (1.0) has not been made.
 
 ## Targets and results
 
-Figures are from the sign-off of run `r4` (`make signoff FLOW_VARIANT=r4`:
-flow of e1465dd on the placement of `r3`, sign-off configuration of e1465dd
-without the `[[retimed]]` entry; its feed points are those of `r4`'s grid)
-unless the row says otherwise. The power
-grid of this commit is newer than `r4`'s (see IR drop).
+Figures name their run. `r4` is the last full sign-off (`make signoff
+FLOW_VARIANT=r4`: flow of e1465dd on the placement of `r3`), `r5` is
+synthesis to global route with the RTL and flow of this commit, judged on
+the flow's own estimates, and `r4_eco` is `r4`'s routed database after the
+ECO stage of this commit, signed off for timing only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 20 cycles a body | 20.00 | bench `+test=workload` (RTL) |
-| bench runs | all pass | RTL 14 of 14; final netlist 20 of 20 (gatesim) | sign-off bench, gatesim, `r4` |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass (84 of 68,345 RTL points rest on random cycles) | `r4` |
-| mutants | sign-off's bars | pass; survivors 14 (`u_const.type_enable`), 22, control 97 | `r4` |
-| coverage | 90% of lines and branches | pass, in CI | `r4` |
-| core clock | 943 ps at SS, routed | setup -35.7 ps on 87 endpoints, TNS -1.30 ns (the site input's read pointer into a reduce lane) | `r4`, func, SS |
-| hold at SS and FF | no violation | FF -1.4 ps on 1 endpoint (an SRAM chip enable), func and shift; SS met | `r4` |
-| clock tree | balanced branches; port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | sign-off clocks: port skew passes, clock-pin slew at TT up to 93.6 ps on 34 of 22,001 pins; after the tree (estimate): clk 559 to 657 ps over all registers, 563 to 623 ps at port registers, SRAM clock pins 611 to 667 ps; apb_clk skew 11 ps; 140 hold buffers | `make clock-report`, `r4`; runs/clock_tree.rst |
-| slew | 320 ps at SS | 82 pins over, worst 389 ps (site input selects, one rebuild lane, two clones) | sign-off electrical, `r4` |
-| size bar | at most 150,000 synthesized cells | 141,268 (sign-off size); 24,620 um² of cells after routing | `r4` |
-| outline | a goal from the freeze | 307.15 x 170.64 um | floorplan check |
-| M7 reservation | a third of the tracks | global route M7 0.47% | `r4`, runs/routing.rst |
-| scan | eight chains | eight chains of 2,749 to 2,750 flops, one lockup latch; shift simulation passes | `make scan-shift`, `r4` and CI |
-| four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate`, `r4` and CI |
-| routing | M1 to M7, reservation kept | no overflow (24.9% of resources); detailed route 1 violation left after 1 h 46 min at 12 threads; sign-off routing: that one M4 spacing marker, at a macro corner | `r4`, runs/routing.rst |
-| LVS | clean | pass | `r4` |
-| DRC | clean | pass | `r4` |
-| static IR drop | 2.5% per rail | VDD 4.6%, VSS 7.4% (worst at the east constants macro) with `r4`'s grid; the grid of this commit gave 1.4% and 2.4% on `r2`'s layout, not yet routed | sign-off ir, `r4`; runs/power_grid.rst |
-| power | on the workload | 66.8 mW at TT (sign-off power passes) | `r4` |
-| memory read slack | positive | engine reads +476.8 ps or more, APB bank select +71.2 ps or more at SS | `make memory-slack`, `r4`; doc/memory_map.rst |
+| throughput | at most 20 cycles a body | 20.00 | bench `+test=workload` (RTL of this commit) |
+| bench runs | all pass | RTL 14 of 14 (CI, f2554c6); final netlist 20 of 20 (gatesim, `r4`) | sign-off bench, gatesim |
+| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | `r4` |
+| mutants | sign-off's bars | pass, 29 of 30 killed and 1 proved equivalent by sign-off; two survivors shown equivalent in the bench (below) | `signoff --only mutants`, this commit's bench |
+| coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | CI |
+| outline | 307.152 x 170.64 um, fixed from the freeze | 307.152 x 170.64 um; starting utilization 53.7%, placed 58.6% | floorplan check, `r5` and CI |
+| core clock | 943 ps at SS, routed | `r4` routed: -35.7 ps on 87 endpoints; `r4_eco`: +7.7 ps; `r5` after the tree (estimates): -0.3 ps on 1 endpoint | sign-off slack; runs/eco.rst; runs/clock_tree.rst |
+| hold at SS and FF | no violation | `r4` FF -1.4 ps on 1 endpoint; `r4_eco` +1.95 ps in both modes | sign-off slack |
+| clock tree | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | `r4` sign-off: clock-pin slew 93.6 ps on 34 pins, port skew passes; `r5` after the tree (estimates): clock-pin slew 41.5 ps, none over 60 ps; port-register skew 64.6 ps | `make clock-report`; runs/clock_tree.rst |
+| slew | 320 ps at SS | `r4` 82 pins over (worst 389 ps); `r4_eco` 12 at SS, 47 at FF (two nets in a rebuild lane) | sign-off electrical |
+| size bar | at most 150,000 synthesized cells | 141,268 (`r4`) | sign-off size |
+| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); global route M7 use 0.77% (`r5`) | doc/integration.rst; `r5` |
+| scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift`, CI |
+| four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate`, CI |
+| SLVT share | at most 28% | 3.1% after the ECO (`r4_eco`) | ECO summary, floorplan check |
+| routing | M1 to M7, reservation kept | `r4`: one M4 marker at the constants column; `r5` global route: no overflow, 25.9% of resources | `r4` sign-off; `r5` |
+| LVS, DRC | clean | pass | `r4` |
+| static IR drop | 2.5% per rail | `r4` (old grid): VDD 4.6%, VSS 7.4%; this commit's grid on `r2`'s layout: 1.37% and 2.43% | sign-off ir; runs/power_grid.rst |
+| power | on the workload | 66.8 mW at TT | `r4` |
+| memory read slack | positive | `r4`: engine reads +476.8 ps or more, APB bank select +71.2 ps or more at SS; `r5` after the tree: SRAM reads +250.7 ps, writes +377.4 ps | `make memory-slack`, `make path-groups`; doc/memory_map.rst |
+| CI time | near 20 minutes | 17 min 47 s on a clean clone of f2554c6 | runs/ci.rst |
+
+## Fixes in this commit, by class
+
+Each goes into `r5`; runs/closure.rst gives the before-and-after rows.
+
+- Setup: the site input keeps one copy of its FIFO read pointer for each
+  8-bit slice of the head, so no register drives more than 32 selects (one
+  pointer drove 1,600 and set `r4`'s worst paths). The ECO stage meets the
+  rest by threshold-voltage swaps in place, with no rerouting
+  (runs/eco.rst).
+- Estimates against extraction (runs/estimates.rst): on `r4` the
+  extracted slews at the failing pins were 1.31 to 1.59 times the global
+  route's estimates, while per-layer R and C were 0.87 and 0.89 of them.
+  The repair after global route now keeps 40% below the slew limit and
+  20 ps of setup margin, and repairs slew once more after timing repair.
+- Clocks: each SRAM is clocked through its own clock gate, opened by the
+  chip enable (the macro's Liberty charges clock energy on every edge),
+  placed at the macro pin; register leaves are cut into groups of at most
+  50 um and drivers follow their registers (runs/clock_tree.rst).
+- Hold: the ECO stage swaps data-path cells one flavour slower where setup
+  allows; its margin is 1 ps, since its extraction equals sign-off's.
+- Routing: the constants column now has a 2.16 um gap between its macros.
+- IR drop: the committed grid (67a678b) is in `r5`.
+- ECO: `make eco` swaps cells in place and routes nothing unless buffers
+  are allowed; `make signoff` runs it after routing and signs off the ECO
+  variant.
+- Router memory: the peak (about 48 GB) comes from finished workers held
+  until their batch is written, not from threads (runs/router_memory.rst).
+  `make signoff` checks that memory and swap hold 75 GiB before routing and,
+  as root, adds a swap file (`scripts/route_memory.sh`).
+- Mutants: a directed water body kills the bit-15 mutant; the
+  `u_const.type_enable` and `u_regs.rsp_valid` reset mutants are shown
+  equivalent in the bench's comments (no port can see either).
+- Specification against RTL: the memory map and plan now say that an
+  engine read is one cycle under one address register with a load enable,
+  that the APB bank select sits in front of the response register, and
+  that an APB memory write reaches the macro seven core cycles after the
+  request, inside one `apb_clk` period.
 
 ## Open
 
-- Setup: -35.7 ps on 87 endpoints (TNS -1.30 ns), worst from
-  `u_site_in/read_pointer[2]` into a reduce lane's lever register; hold at
-  FF -1.4 ps on `u_store_mom/u_bank_hi/u_macro/ce_in`. The repair after
-  global routing had left -2.4 ps on one endpoint. A trial of the ECO stage
-  on `r4`'s routed database met setup with nine threshold-voltage swaps (no
-  new routing needed) but added 204 hold buffers for the 10 ps margin, and
-  its detailed route took on the whole design again (47 GB) and was
-  stopped; see runs/routing.rst.
-- Slew: 82 pins over 320 ps at SS after extraction (worst 389 ps), most on
-  the site input's read-pointer selects and in rebuild lane 0; the repair
-  after global routing saw them under its 20% margin on estimated wires.
-  The ECO's own repair, on Steiner estimates, found 2.
-- Clocks: clock-pin slew at TT up to 93.6 ps against 60 ps on 34 pins (was
-  263 ps on 20 pins next to the SRAM clock pins in `r2`, now mended by a
-  clock buffer for each SRAM). Six SRAMs share one leaf's input net, which
-  runs along most of the macro row.
-- IR drop: `r4` keeps the grid of `r2` (4.6% VDD, 7.4% VSS, worst at the
-  east constants macro). The grid of this commit (denser M5 and M8, wider
-  M8 and M9, M9 straps of both nets over both edges) was judged by
-  rebuilding the grid on `r2`'s routed layout: 1.37% and 2.43%
-  (runs/power_grid.rst). It has not been placed, routed or checked for drc.
-- Routing: the one marker that detailed routing leaves (M4 spacing at pin
-  `acc_rdata[512]` of `u_const/u_types/u_macro`, in `r1`, `r2` and `r4`)
-  lies at the macro's top-left corner, where the site-frame macro stands on
-  it with no gap; the column needs a gap (floorplan, not changed).
-- Detailed routing needs about 48 GB; the runs used a 32 GB swap file on
-  the build disk (not part of the repository).
-- Size: 141,278 synthesized cells pass the bar of 150,000 but are 2.8 times
-  the plan's estimate (runs/synthesis.rst). `SITE_LANES` stays 2.
-- The macros' clocks are not gated when idle; they rely on their chip
-  enables.
-- Mutant survivors: `u_const.type_enable` stuck at 1 (idle reads whose data
-  no output uses), the reset value of `u_regs.rsp_valid` (ignored while its
-  pending flag is low), and bit 15 of one engine update tree stuck at 0
-  (rounded at bit 30).
-- Specification against RTL (doc/memory_map.rst): the engine's body-state
-  read has no bank select, only a load enable; an APB write takes five core
-  cycles, not two. Both are hidden by the crossing and change no result.
-- The ECO stage (`make eco`) is written; its detailed route reran the
-  whole design in `r1` and again in `r4`, and was stopped both times, so
-  it is not proven.
+- `r5` has not been routed, passed through the ECO stage or signed off.
+  `make signoff FLOW_VARIANT=r5` continues it from global route; the
+  figures of record must come from `make signoff` on a clean checkout.
+- Port-register skew after the tree is 64.6 ps on estimates in `r5`
+  (limit 47.15 ps at sign-off on extracted wires; `r4` read 59.7 ps on
+  estimates and passed at 33 ps).
+- IR drop with the new grid on a routed layout of its own: not yet run.
+  On `r2`'s layout VSS read 2.43% against 2.5%, with little margin at the
+  east constants macro.
+- Slew after the ECO on `r4`: 12 pins at SS and 47 at FF on two nets of
+  rebuild lane 0, which need buffers; a buffered ECO's detailed route has
+  not been brought within memory (runs/eco.rst).
+- The two equivalent mutants stay listed: `u_const.type_enable` stuck at 1
+  (extra reads after the data is taken) and the reset value of
+  `u_regs.rsp_valid` (masked by the crossing's hold in reset).
+- Size: 141,268 synthesized cells against the plan's 57,000; `SITE_LANES`
+  stays 2 (doc/plan.rst, RTL freeze).
+- The two SRAM wrappers repeat the clock gate's instance (seven lines), and
+  the engine's and series' Booth-row instances are alike; sharing them is
+  an RTL change left for after the release run.
+- Release 1.0, its `make signoff --release` run and the integration
+  notes' release figures are not done; doc/integration.rst carries `r4`'s.
 
-signoff/pending lists each miss that a check sees, with its figure. The
-block is flat, so flat timing across levels does not apply.
+signoff/pending lists each miss that the last full sign-off (`r4`) saw,
+with its figure. The block is flat, so flat timing across levels does not
+apply.
 
 ## Layout
 
@@ -122,29 +137,43 @@ block is flat, so flat timing across levels does not apply.
 | tests/ | model tests; tests/cases/ holds vectors made by `python3 -m model.make_cases` |
 | constraints/ | `func.sdc` and `shift.sdc` for sign-off; `flow.sdc`, the functional mode with `scan_en` free, for the flow |
 | flow/ | flow settings, our synthesis script and Tcl hooks |
-| scripts/ | our own checks (floorplan, four-state run, scan shift simulation) and the placement picture |
+| scripts/ | our own checks (floorplan, four-state run, scan shift simulation, LEF and timing abstracts), reports (clock, path groups, memory slack, pins) and the placement picture |
 | signoff/ | sign-off configuration, locked limits and pending list |
-| doc/ | specification (plan.rst), interface, memory map, design review |
+| doc/ | specification (plan.rst), interface, memory map, integration notes, design review |
 | runs/ | run table and run records |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 read_slang, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
-Verilator, Icarus Verilog, and Python 3 with pytest and NumPy.
+KLayout, Verilator, Icarus Verilog, and Python 3 with pytest and NumPy.
+Detailed routing needs about 48 GB: memory and swap together must hold
+75 GiB, which `make signoff` checks (and, as root, provides with a swap
+file) before it routes.
 
 ## Test
 
     make ci
 
 runs the model tests, `signoff run signoff/rbi.toml --only
-lock,design,bench,coverage,mutants`, the four-state run, the flow through global
-placement with its checks, `signoff run --early` on the placed database, the
-floorplan check and the scan shift simulation. `.ci/run` installs what it
-needs and calls it; it passed on a clean clone of 6305080 with an empty
-HOME (the simulation checks and the flow steps now run side by side; that
-run was paused for an hour during routing, so its time is not a measure;
-the previous one took 34 minutes). `make clock-report` gives insertion
-delay and skew after the tree, `make memory-slack` the SRAM read slacks on
-the routed layout. `make signoff` builds to GDS and runs the full sign-off
-and our own checks, `make eco` the ECO stage (not yet proven).
+lock,design,bench,coverage,mutants`, the four-state run, the flow through
+global placement (its own variant `ci`, without the routability loop) with
+its checks, and then `signoff run --early`, the floorplan check and the
+scan shift simulation side by side. `.ci/run` installs what it needs and
+calls it; it passed on a clean clone of f2554c6 with an empty HOME in 17
+minutes 47 seconds.
+
+Other targets:
+
+- `make clock-report` gives insertion delay and skew after the tree, and
+  clock-pin slew at TT.
+- `make path-groups` gives the worst setup slack of each unit and of the
+  SRAM reads and writes on a stage's database (global route by default).
+- `make memory-slack` gives the SRAM read slacks on the routed layout.
+- `make eco` runs the ECO stage on a routed variant.
+- `make signoff` builds to GDS, runs the ECO stage, our own checks, the
+  full sign-off and then `make views`.
+- `make views` writes the hand-off views of a routed variant into
+  build/views/: GDS, LEF abstract, Liberty timing abstracts at SS, TT and
+  FF, netlists, SPEF and SDC, and checks the LEF and the abstracts
+  (doc/integration.rst).
