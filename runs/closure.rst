@@ -27,7 +27,8 @@ slack and slew only (runs/eco.rst).
      - the repair saw -2.4 ps and 0 slew pins; extraction gave -35.7 ps and
        82 pins
      - slew margin 40%, slew repair after timing repair (runs/estimates.rst)
-     - see ``r5`` at global route below
+     - ``r5`` at global route: setup +14.1 ps on estimates, 7 slew pins
+       left for the second slew repair (below); extraction not yet run
    * - slew at SS
      - 82 pins over 320 ps, worst 389 ps
      - as above, and driver swaps in the ECO stage
@@ -62,6 +63,39 @@ slack and slew only (runs/eco.rst).
      - three survivors
      - one killed by a directed body; two shown equivalent in the bench
      - 29 of 30 killed, 1 proved equivalent by sign-off
+
+After global routing and its repair (slew margin 40%, setup margin
+20 ps, slew repaired again after timing repair), the flow's report of
+``r5`` reads setup +14.1 ps with no negative endpoint, hold met with its
+10 ps margin (714 hold buffers) and no overflow:
+
+.. code-block:: text
+
+   repair_design -verbose -slew_margin 40           (729 slew violations found, 679 s)
+   final | 2 | 3694 | 201 | 1 | 251 | +0.1% | 14.087 | -39424.6 | 0.0 | 20 | (setup)
+   final | 0 |  714 |   0 | +0.2% | 10.003 | 0.000 | (hold)
+   repair_design -verbose -slew_margin 40           (7 slew violations found, grt_post.tcl)
+   Total          6388153       1656735           25.93%             0 /  0 /  0
+
+``make path-groups`` on the same database (global-route parasitics, SS):
+
+.. code-block:: text
+
+   group                 slack ps  worst path
+   engine loop               19.0  u_rotate/u_series/square_held[30]$_DFF_P_/QN -> u_rotate/u_series/cosine_final_held[48]$_DFF_P_/D
+   frame                     19.6  u_frame/sum_carry[0]$_DFFE_PP_/QN -> u_frame/sum_entry[4][31]$_DFFE_PP_/D
+   kick                      19.8  u_kick/u_multiplier.u_product.first_rows_held[58]$_DFF_P_/QN -> ...total[59]$_DFF_P_/D
+   reduce lanes              19.3  u_seq/body_sites[0]$_DFFE_PP_/QN -> g_reduce[1].u_gate/u_cell/ENA
+   rebuild lanes             17.3  g_rebuild[0].u_lane/second_entry[0][5]$_DFFE_PP_/QN -> ...first_rows_held[22]$_DFFE_PP_/D
+   site input                11.0  site_data[91] -> u_site_in/input_record[91]$_DFF_P_/D
+   output                    14.7  u_pos_out/read_pointer[2]$_SDFFE_PP0P_/QN -> u_pos_out/pos_data[106]$_DFFE_PP_/D
+   registers and APB         44.8  u_regs/access_half$_DFFE_PP_/QN -> u_regs/rsp_rdata[18]$_DFFE_PP_/D
+   SRAM reads               222.1  u_store_pos/u_bank_lo/u_macro/rd_out[50] -> u_regs/rsp_rdata[18]$_DFFE_PP_/D
+   SRAM writes              388.2  u_store_pos/address[1]$_DFF_P_/QN -> u_store_pos/u_bank_hi/u_macro/addr_in[1]
+
+Every unit stands at or near the repair's 20 ps target; the worst is a
+``site_data`` input against its 425 ps budget (+11.0 ps). Whether the
+margin covers the gap to extraction is for the routed run to show.
 
 The next groups of setup paths in ``r5`` after the tree (``make
 path-groups``, placement parasitics with the tree's M5 clock estimate, SS):

@@ -139,6 +139,34 @@ standard cells after synthesis, macros apart.
      - router 1 violation before fill; sign-off drc and lvs pass
      - 141,278 / 26,866; 140 + 360 hold buffers
      - :doc:`clock_tree`, :doc:`routing`, :doc:`power_grid`
+   * - ``r4_eco``, the ECO stage on ``r4``'s routed database
+     - as ``r4``, ECO of 7ed3689
+     - ECO (177 Vt swaps, no routing), final stage, sign-off slack and
+       electrical
+     - +7.7 (sign-off, both modes)
+     - 0
+     - +1.95 ps (sign-off)
+     - not changed
+     - not run
+     - as ``r4``; 12 slew pins at SS, 47 at FF
+     - :doc:`eco`
+   * - ``r5``, all the closure fixes, from synthesis
+     - 4c9d637, flow of 00f9c07 (tree built again after b59c208)
+     - synthesis to global route; detailed route running
+     - -0.3 after the tree (1 endpoint); +14.1 after global route
+     - 0 after global route
+     - +10.0 ps with its 10 ps margin after global route (44 + 714 buffers)
+     - 0 (25.9% of resources, M7 0.77%), 1,227,247 um
+     - not yet
+     - 141,660 / 26,919
+     - :doc:`closure`, :doc:`clock_tree`
+
+Run ``r5``'s first tree was built without the leaf spreading of b59c208
+(clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once
+by mistake, and the tree was then built again with the hook in place. Its
+setup figures at global route are the flow's own, on estimated wires, with
+the repair's 20 ps margin; extraction read 18 to 37 ps worse than those
+estimates on ``r4`` (:doc:`estimates`).
 
 Run ``t3`` (the placement of ``t2`` with the new stitching) was stopped in
 the clock tree step's setup repair, which had run 40 minutes from an
