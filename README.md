@@ -24,7 +24,9 @@ the south-west, the rebuild lanes and the output in the south-east. Run
 router marker). This commit carries a fix for each of those classes, and
 run `r5` is the first run with them all. It was built from synthesis with
 this commit's RTL (4c9d637) and flow and judged through the clock tree and
-global routing; it has not been routed or signed off (see Open). The
+global routing (setup +14.1 ps and no overflow on the flow's estimates);
+its detailed routing and sign-off were still running at this commit (see
+Open). The
 release (1.0) has not been made.
 
 ## Targets and results
@@ -43,8 +45,8 @@ ECO stage of this commit, signed off for timing only.
 | mutants | sign-off's bars | pass, 29 of 30 killed and 1 proved equivalent by sign-off; two survivors shown equivalent in the bench (below) | `signoff --only mutants`, this commit's bench |
 | coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | CI |
 | outline | 307.152 x 170.64 um, fixed from the freeze | 307.152 x 170.64 um; starting utilization 53.7%, placed 58.6% | floorplan check, `r5` and CI |
-| core clock | 943 ps at SS, routed | `r4` routed: -35.7 ps on 87 endpoints; `r4_eco`: +7.7 ps; `r5` after the tree (estimates): -0.3 ps on 1 endpoint | sign-off slack; runs/eco.rst; runs/clock_tree.rst |
-| hold at SS and FF | no violation | `r4` FF -1.4 ps on 1 endpoint; `r4_eco` +1.95 ps in both modes | sign-off slack |
+| core clock | 943 ps at SS, routed | `r4` routed: -35.7 ps on 87 endpoints; `r4_eco`: +7.7 ps; `r5` after the tree (estimates): -0.3 ps on 1 endpoint; `r5` after global route (estimates): +14.1 ps, no negative endpoint | sign-off slack; runs/eco.rst; runs/clock_tree.rst |
+| hold at SS and FF | no violation | `r4` FF -1.4 ps on 1 endpoint; `r4_eco` +1.95 ps in both modes; `r5` after global route: met with the repair's 10 ps margin (758 hold buffers in all) | sign-off slack |
 | clock tree | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | `r4` sign-off: clock-pin slew 93.6 ps on 34 pins, port skew passes; `r5` after the tree (estimates): clock-pin slew 41.5 ps, none over 60 ps; port-register skew 64.6 ps | `make clock-report`; runs/clock_tree.rst |
 | slew | 320 ps at SS | `r4` 82 pins over (worst 389 ps); `r4_eco` 12 at SS, 47 at FF (two nets in a rebuild lane) | sign-off electrical |
 | size bar | at most 150,000 synthesized cells | 141,268 (`r4`) | sign-off size |
@@ -100,8 +102,9 @@ Each goes into `r5`; runs/closure.rst gives the before-and-after rows.
 ## Open
 
 - `r5` has not been routed, passed through the ECO stage or signed off.
-  `make signoff FLOW_VARIANT=r5` continues it from global route; the
-  figures of record must come from `make signoff` on a clean checkout.
+  `make signoff FLOW_VARIANT=r5` continues it from global route (it was
+  started on that database at this commit); the figures of record must
+  come from `make signoff` on a clean checkout.
 - Port-register skew after the tree is 64.6 ps on estimates in `r5`
   (limit 47.15 ps at sign-off on extracted wires; `r4` read 59.7 ps on
   estimates and passed at 33 ps).
