@@ -22,17 +22,19 @@ slack and slew only (runs/eco.rst).
      - a read-pointer copy for each 8-bit slice of the FIFO head (RTL);
        setup margin 20 ps at global route; Vt swaps in the ECO stage
      - ``r5`` after the tree: -0.3 ps on 1 endpoint, and the site input's
-       worst path +3.0 ps; ``r4_eco``: +7.7 ps
+       worst path +3.0 ps; ``r5`` routed and extracted, before the ECO:
+       +7.7 ps; ``r4_eco``: +7.7 ps
    * - estimates against extraction
      - the repair saw -2.4 ps and 0 slew pins; extraction gave -35.7 ps and
        82 pins
      - slew margin 40%, slew repair after timing repair (runs/estimates.rst)
-     - ``r5`` at global route: setup +14.1 ps on estimates, 7 slew pins
-       left for the second slew repair (below); extraction not yet run
+     - ``r5`` at global route: setup +14.1 ps on estimates; routed and
+       extracted: +7.7 ps, 1 slew pin (321.9 ps)
    * - slew at SS
      - 82 pins over 320 ps, worst 389 ps
      - as above, and driver swaps in the ECO stage
-     - ``r4_eco``: 12 pins at SS, 47 at FF (two nets)
+     - ``r4_eco``: 12 pins at SS, 47 at FF (two nets); ``r5`` routed,
+       before the ECO: 1 pin at 321.9 ps
    * - clock-pin slew at TT
      - 93.6 ps on 34 pins; six SRAMs on one leaf's input net
      - a clock gate for each SRAM at its pin; leaves cut into groups of at
@@ -41,7 +43,8 @@ slack and slew only (runs/eco.rst).
    * - hold at FF
      - -1.4 ps on ``u_store_mom/u_bank_hi/u_macro/ce_in``
      - hold swaps in the ECO stage, margin 1 ps on extracted wires
-     - ``r4_eco``: +1.95 ps in both modes
+     - ``r4_eco``: +1.95 ps in both modes; ``r5`` routed, before the ECO:
+       -2.4 ps
    * - static IR drop
      - 4.6% VDD, 7.4% VSS (old grid)
      - the grid of 67a678b
@@ -49,7 +52,7 @@ slack and slew only (runs/eco.rst).
    * - routing
      - one M4 spacing marker at the type macro's corner
      - a 2.16 um gap in the constants column
-     - ``r5`` not yet routed
+     - ``r5``: 0 router violations (runs/routing.rst)
    * - ECO stage
      - rerouted the whole die (1.5 M guides read), stopped
      - swaps in place, no routing unless buffers are allowed

@@ -152,14 +152,15 @@ standard cells after synthesis, macros apart.
      - :doc:`eco`
    * - ``r5``, all the closure fixes, from synthesis
      - 4c9d637, flow of 00f9c07 (tree built again after b59c208)
-     - synthesis to global route; detailed route running
-     - -0.3 after the tree (1 endpoint); +14.1 after global route
+     - routed (0 router violations); ECO, final stage and sign-off running
+     - -0.3 after the tree (1 endpoint); +14.1 after global route; +7.7
+       routed and extracted
      - 0 after global route
-     - +10.0 ps with its 10 ps margin after global route (44 + 714 buffers)
+     - -2.4 ps routed and extracted (44 + 714 buffers before)
      - 0 (25.9% of resources, M7 0.77%), 1,227,247 um
-     - not yet
+     - router 0 violations; sign-off not yet
      - 141,660 / 26,919
-     - :doc:`closure`, :doc:`clock_tree`
+     - :doc:`closure`, :doc:`clock_tree`, :doc:`routing`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once

@@ -156,3 +156,41 @@ the other runs. Its repair_design, on Steiner estimates, saw 2 of the 82
 slew pins. Next: the swaps alone on the routed database, the one hold miss
 and the slew pins with a few buffers and only their nets rerouted, and
 repair_design on the extracted wires.
+
+Run r5
+------
+
+Run ``r5`` (RTL of 4c9d637, flow of 00f9c07, synthesis to global route as
+in runs/closure.rst) was routed by ``make signoff FLOW_VARIANT=r5`` at 12
+threads, after the new memory check (79 GiB of memory and swap against
+75). The router ended with no violation, where ``r1``, ``r2`` and ``r4``
+each kept one M4 marker at the constants column, which now has its 2.16 um
+gap:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55023.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 10082.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 7591.      (iteration 2)
+   [INFO DRT-0199]   Number of violations = 157.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 4)
+   [INFO DRT-0267] cpu time = 18:03:19, elapsed time = 01:41:11, memory = 43104.84 (MB), peak = 47796.95 (MB)
+   Elapsed time: 1:48:04[h:]min:sec. CPU time: user 67070.29 sys 1874.49 (1063%). Peak memory: 48944080KB.
+
+The ECO stage's extraction of the routed database (the same extraction as
+sign-off's, slow and fast corners, flow SDC) read, before any change:
+
+.. code-block:: text
+
+   ECO before timing
+   tns max 0.0
+   wns max 0.0
+   worst slack max 7.7
+   worst slack min -2.4
+   u_rotate/_40418_/A                    320.00  321.93   -1.93 (VIOLATED)
+
+Setup is met on extracted wires (+7.7 ps, against -35.7 ps in ``r4``),
+hold misses by 2.4 ps, and one pin is 1.9 ps over the slew limit (82 pins
+in ``r4``). The repair margins at global route thus covered the gap to
+extraction that ``r4`` showed. The ECO stage, final stage and sign-off were
+still running when this record was written.

@@ -24,9 +24,11 @@ the south-west, the rebuild lanes and the output in the south-east. Run
 router marker). This commit carries a fix for each of those classes, and
 run `r5` is the first run with them all. It was built from synthesis with
 this commit's RTL (4c9d637) and flow and judged through the clock tree and
-global routing (setup +14.1 ps and no overflow on the flow's estimates);
-its detailed routing and sign-off were still running at this commit (see
-Open). The
+global routing (setup +14.1 ps and no overflow on the flow's estimates),
+and routed with no router violation; on its extracted wires, before the ECO
+stage, setup is met (+7.7 ps), hold misses by 2.4 ps and one pin is 1.9 ps
+over the slew limit. Its ECO stage, final stage and sign-off were still
+running at this commit (see Open). The
 release (1.0) has not been made.
 
 ## Targets and results
@@ -45,16 +47,16 @@ ECO stage of this commit, signed off for timing only.
 | mutants | sign-off's bars | pass, 29 of 30 killed and 1 proved equivalent by sign-off; two survivors shown equivalent in the bench (below) | `signoff --only mutants`, this commit's bench |
 | coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | CI |
 | outline | 307.152 x 170.64 um, fixed from the freeze | 307.152 x 170.64 um; starting utilization 53.7%, placed 58.6% | floorplan check, `r5` and CI |
-| core clock | 943 ps at SS, routed | `r4` routed: -35.7 ps on 87 endpoints; `r4_eco`: +7.7 ps; `r5` after the tree (estimates): -0.3 ps on 1 endpoint; `r5` after global route (estimates): +14.1 ps, no negative endpoint | sign-off slack; runs/eco.rst; runs/clock_tree.rst |
-| hold at SS and FF | no violation | `r4` FF -1.4 ps on 1 endpoint; `r4_eco` +1.95 ps in both modes; `r5` after global route: met with the repair's 10 ps margin (758 hold buffers in all) | sign-off slack |
+| core clock | 943 ps at SS, routed | `r4` routed: -35.7 ps on 87 endpoints; `r4_eco`: +7.7 ps; `r5` after the tree (estimates): -0.3 ps on 1 endpoint; `r5` after global route (estimates): +14.1 ps; `r5` routed and extracted, before the ECO: +7.7 ps | sign-off slack; runs/eco.rst; runs/clock_tree.rst |
+| hold at SS and FF | no violation | `r4` FF -1.4 ps on 1 endpoint; `r4_eco` +1.95 ps in both modes; `r5` routed and extracted, before the ECO: -2.4 ps | sign-off slack |
 | clock tree | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | `r4` sign-off: clock-pin slew 93.6 ps on 34 pins, port skew passes; `r5` after the tree (estimates): clock-pin slew 41.5 ps, none over 60 ps; port-register skew 64.6 ps | `make clock-report`; runs/clock_tree.rst |
-| slew | 320 ps at SS | `r4` 82 pins over (worst 389 ps); `r4_eco` 12 at SS, 47 at FF (two nets in a rebuild lane) | sign-off electrical |
+| slew | 320 ps at SS | `r4` 82 pins over (worst 389 ps); `r4_eco` 12 at SS, 47 at FF (two nets in a rebuild lane); `r5` routed, before the ECO: 1 pin, 321.9 ps | sign-off electrical; ECO stage |
 | size bar | at most 150,000 synthesized cells | 141,268 (`r4`) | sign-off size |
 | M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); global route M7 use 0.77% (`r5`) | doc/integration.rst; `r5` |
 | scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift`, CI |
 | four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate`, CI |
 | SLVT share | at most 28% | 3.1% after the ECO (`r4_eco`) | ECO summary, floorplan check |
-| routing | M1 to M7, reservation kept | `r4`: one M4 marker at the constants column; `r5` global route: no overflow, 25.9% of resources | `r4` sign-off; `r5` |
+| routing | M1 to M7, reservation kept | `r4`: one M4 marker at the constants column; `r5`: no overflow at global route (25.9% of resources), detailed route 0 violations in 1 h 48 min at 12 threads (peak 48.9 GB with swap) | `r4` sign-off; `r5`, runs/routing.rst |
 | LVS, DRC | clean | pass | `r4` |
 | static IR drop | 2.5% per rail | `r4` (old grid): VDD 4.6%, VSS 7.4%; this commit's grid on `r2`'s layout: 1.37% and 2.43% | sign-off ir; runs/power_grid.rst |
 | power | on the workload | 66.8 mW at TT | `r4` |
@@ -101,10 +103,10 @@ Each goes into `r5`; runs/closure.rst gives the before-and-after rows.
 
 ## Open
 
-- `r5` has not been routed, passed through the ECO stage or signed off.
-  `make signoff FLOW_VARIANT=r5` continues it from global route (it was
-  started on that database at this commit); the figures of record must
-  come from `make signoff` on a clean checkout.
+- `r5` is routed (0 router violations) but its ECO stage, final stage and
+  sign-off had not finished at this commit. `make signoff FLOW_VARIANT=r5`
+  continues it from the routed database if the build folder survives; the
+  figures of record must come from `make signoff` on a clean checkout.
 - Port-register skew after the tree is 64.6 ps on estimates in `r5`
   (limit 47.15 ps at sign-off on extracted wires; `r4` read 59.7 ps on
   estimates and passed at 33 ps).
