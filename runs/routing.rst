@@ -194,3 +194,20 @@ hold misses by 2.4 ps, and one pin is 1.9 ps over the slew limit (82 pins
 in ``r4``). The repair margins at global route thus covered the gap to
 extraction that ``r4`` showed. The ECO stage, final stage and sign-off were
 still running when this record was written.
+
+The ECO stage then ran on ``r5`` (667 s, 9.0 GB, nothing rerouted):
+
+.. code-block:: text
+
+   ECO summary
+     swaps 1 (hold 0, slew 1, rest setup), cells added 0, moved or resized 0, removed 0
+     fast   hold        -2.4       -2.4       -2.4       -2.4
+     slew violations 1 -> 0, capacitance violations 0 -> 0, SLVT share 4.1% -> 4.1%
+   [INFO FLW-0902] ECO: 0 hold swaps kept of 0 tried on 4 endpoints.
+
+Setup stays met, the slew pin is mended by one driver swap, and the SLVT
+share is 4.1%. The four hold endpoints at FF (worst -2.4 ps) offered the
+hold loop no cell to swap, so they need a delay cell, which is a buffered
+ECO; which paths they are was not read before this record was written.
+The final stage and sign-off of ``r5_eco`` had started and did not finish
+in this session.

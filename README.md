@@ -27,8 +27,9 @@ this commit's RTL (4c9d637) and flow and judged through the clock tree and
 global routing (setup +14.1 ps and no overflow on the flow's estimates),
 and routed with no router violation; on its extracted wires, before the ECO
 stage, setup is met (+7.7 ps), hold misses by 2.4 ps and one pin is 1.9 ps
-over the slew limit. Its ECO stage, final stage and sign-off were still
-running at this commit (see Open). The
+over the slew limit. The ECO stage mended the slew pin by one swap and left
+hold at FF -2.4 ps on four endpoints, where it found no cell to swap. Its
+final stage and sign-off did not finish in this session (see Open). The
 release (1.0) has not been made.
 
 ## Targets and results
@@ -103,8 +104,9 @@ Each goes into `r5`; runs/closure.rst gives the before-and-after rows.
 
 ## Open
 
-- `r5` is routed (0 router violations) but its ECO stage, final stage and
-  sign-off had not finished at this commit. `make signoff FLOW_VARIANT=r5`
+- `r5` is routed (0 router violations) and through the ECO stage (setup
+  met, slew 0, hold at FF -2.4 ps on four endpoints that need a delay
+  cell), but its final stage and sign-off had not finished at this commit. `make signoff FLOW_VARIANT=r5`
   continues it from the routed database if the build folder survives; the
   figures of record must come from `make signoff` on a clean checkout.
 - Port-register skew after the tree is 64.6 ps on estimates in `r5`
