@@ -12,12 +12,13 @@ scan, placement and clock hooks.
 
 ![Placement](doc/placed.png)
 
-Placement of run `r4` (RTL of fc89222, synthesis of 92f723a, flow of
-e1465dd) on its routed database, drawn by `scripts/draw_placement.py`;
-filler and tap cells are left white. Macros are dark grey along the north
-edge; the rotation engine lies under and east of them, the reduce lanes in
-the south-west, the rebuild lanes and the output in the south-east. Run
-`r5` (below) has not been routed yet, so the picture is still `r4`'s.
+Placement of run `r5` (RTL of 4c9d637, flow of 00f9c07) on its routed
+database after the ECO stage (`r5_eco/5_route.odb`), drawn by
+`scripts/draw_placement.py`; filler and tap cells are left white. Macros
+are dark grey along the north edge, with the constants column at the
+north-east corner now split by its 2.16 um gap; the rotation engine lies
+under and east of the macro row, the reduce lanes in the south-west, the
+rebuild lanes and the output in the south-east.
 
 **The block is not signed off.** The last full sign-off is run `r4`
 (SIGNOFF FAIL: setup, hold at FF, slew, clock-pin slew, IR drop and one
