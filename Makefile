@@ -186,9 +186,9 @@ signoff: setup
 # ECO
 # make eco FLOW_VARIANT=V repairs the routed database of V into variant
 # V_eco, and make orfs-finish FLOW_VARIANT=V_eco then runs the final stage
-# alone; make signoff does both and signs off V_eco. The earlier results are copied and touched in stage order,
-# clock_period.txt first because synthesis depends on it, so that make
-# rebuilds none of them.
+# alone; make signoff does both and signs off V_eco. The earlier results
+# are copied and touched in stage order, clock_period.txt first because
+# synthesis depends on it, so that make rebuilds none of them.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
 # The stage swaps cells in place and routes nothing unless buffers are

@@ -4,11 +4,13 @@
 # registers of the sequencer over 121 um, and their clock pins saw 137 ps of
 # slew at TT against the 60 ps limit. Such a leaf is cut into groups by
 # halving its sinks along the longer side of their box until each group's
-# box has a half-perimeter of at most RBI_LEAF_SPAN um. The first group stays
-# on the leaf driver, and each other group gets a twin of it (same cell, same
-# input net), placed at the group's centre and legalized afterwards. The
-# tree builder's dummy loads (clkload*) count as sinks, since one of them
-# had kept that driver 120 um away from its registers.
+# box has a half-perimeter of at most RBI_LEAF_SPAN um. The group nearest
+# the leaf driver stays on it, and the driver moves to that group's centre
+# when it stands more than half the span away. Each other group gets a twin
+# of the driver (same cell, same input net) at the group's centre. Moved and
+# new cells are legalized afterwards. The tree builder's dummy loads
+# (clkload*) count as sinks, since one of them had kept that driver 120 um
+# away from its registers.
 
 set ::leaf_span [expr {[info exists ::env(RBI_LEAF_SPAN)] ? $::env(RBI_LEAF_SPAN) : 50.0}]
 set ::leaf_reach [expr {$::leaf_span / 2.0}]
