@@ -148,7 +148,10 @@ proc setup_wns {} {
 }
 
 # Cells of a path's data part, from the capturing end back to the launching
-# register or port
+# register or port, the launching flip-flop last. r5's one hold miss at FF
+# (-2.4 ps, a register into an SRAM chip enable through a hold buffer and an
+# inverter, both already in the slowest flavour) left only the launching
+# flip-flop to swap. Clock gates, latches and macros are never swapped.
 proc data_cells {path_end} {
   set cells {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
@@ -156,10 +159,24 @@ proc data_cells {path_end} {
     set inst [$pin instance]
     if {[catch {sta::sta_to_db_inst $inst} db_inst] || $db_inst eq "NULL" || $db_inst eq ""} break
     set master [$db_inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} break
+    if {[$master isSequential] || [$master isBlock]} {
+      if {[regexp {^S?DFF|^SDF} [$master getName]]} { lappend cells $inst }
+      break
+    }
     lappend cells $inst
   }
   return $cells
+}
+
+# Worst hold slack over a cell's inputs, so that a slower register does not
+# trade its own data pin's hold for the path's
+proc input_hold_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
 }
 
 # SETUP BY SWAPS
@@ -199,10 +216,12 @@ foreach {end_name cell_names} $hold_paths {
       set original [lindex [get_lib_cells -quiet */[get_property $inst ref_name]] 0]
       set wns_before [setup_wns]
       set hold_before [get_property $end_pin slack_min]
+      set inputs_before [input_hold_slack $inst]
       incr hold_tried
       replace_cell $inst $cell
       if {[output_slack $inst max] < 0 || [setup_wns] < min($wns_before, 0)
-          || [get_property $end_pin slack_min] <= $hold_before} {
+          || [get_property $end_pin slack_min] <= $hold_before
+          || [input_hold_slack $inst] < min($inputs_before, $hold_margin)} {
         replace_cell $inst $original
         break
       }

@@ -320,10 +320,20 @@ if {![info exists ::env(MAX_ROUTING_LAYER)]} {
 
 # SCAN
 # The input port behind a pin, through buffers and clock gates.
+# Each net's answer is kept, since before placement one scan-enable net
+# reaches every scan flop and scanning it once a flop took quadratic time.
+set ::net_source [dict create]
 proc source_port {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set name [$net getName]
+  if {![dict exists $::net_source $name]} {
+    dict set ::net_source $name [net_source_port $net]
+  }
+  return [dict get $::net_source $name]
+}
+proc net_source_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
     foreach term [$net getBTerms] { if {[$term getIoType] eq "INPUT"} { return [$term getName] } }
     set driver ""
     foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
@@ -332,6 +342,8 @@ proc source_port {iterm} {
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
     if {$iterm eq "NULL"} { return "" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
   }
   return ""
 }
