@@ -106,11 +106,11 @@ ci:
 ci-simulation:
 	signoff run signoff/rbi.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 
-# CI places a variant of its own, without routability-driven mode or the
-# flow's metrics, since no check before routing judges either. Timing-driven
-# mode stays. Its repair buffers the scan enable, which the floorplan check
-# otherwise traces in quadratic time.
-CI_FLOW := FLOW_VARIANT=ci GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+# CI places a variant of its own, without timing-driven or routability-driven
+# mode or the flow's metrics, since no check before routing judges them.
+# (Timing-driven mode was kept while the floorplan check traced the
+# unbuffered scan enable once for every scan flop.)
+CI_FLOW := FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
 
 # The flow's own makefile does not take parallel jobs. The checks after
 # placement only read the database, so they run side by side.

@@ -229,7 +229,7 @@ What was not measured
   used 1.4 to 2.1 cores on average in every run above.
 - With a linear scan trace in the floorplan check, timing-driven mode could
   also go (``ci_h4``, 3:39). CI would then judge the netlist without the
-  placer's repair buffers.
+  placer's repair buffers. Both were done later (next section but one).
 
 Clean-clone run
 ---------------
@@ -241,3 +241,24 @@ lock, design, bench, coverage and mutants, the four-state run, the flow
 check, ``signoff run --early`` (PARTIAL with its 5 items passed), the
 floorplan check (starting utilization 53.7%, placed 58.6%) and the scan
 shift through 8 chains of 2,757 to 2,758 flops.
+
+Without timing-driven placement
+-------------------------------
+
+The floorplan check now keeps the source port of each net it has traced,
+so the scan enable is walked once rather than once for every scan flop. On
+``ci_h4``'s placed database, which has no timing-driven repair and so one
+unbuffered scan-enable net of 22,062 pins, the whole check took 50 s
+(``make orfs-run FLOW_VARIANT=ci_h4 RUN_SCRIPT=scripts/check_floorplan.tcl``,
+1 thread) where it had been stopped after 606 s in its scan section. CI
+then places without timing-driven mode (``GPL_TIMING_DRIVEN=0`` in
+``CI_FLOW``).
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of d4dd68f with that
+change passed in 15 minutes 8 seconds of wall time (46 minutes of user
+time), beside the sign-off stages of ``r5b`` (8 threads) and the start of a
+clean-checkout ``make signoff`` (8 threads). Every check passed as before:
+lock, design, bench, coverage, mutants, the four-state run, the flow check,
+``signoff run --early`` (PARTIAL, 4 passed), the floorplan check (starting
+utilization 53.7%, placed 57.6%) and the scan shift through 8 chains.
+Global placement's step took 1:58 (``global_placement`` 56 s).

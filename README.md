@@ -63,7 +63,7 @@ ECO stage of this commit, signed off for timing only.
 | static IR drop | 2.5% per rail | `r4` (old grid): VDD 4.6%, VSS 7.4%; this commit's grid on `r2`'s layout: 1.37% and 2.43% | sign-off ir; runs/power_grid.rst |
 | power | on the workload | 66.8 mW at TT | `r4` |
 | memory read slack | positive | `r4`: engine reads +476.8 ps or more, APB bank select +71.2 ps or more at SS; `r5` after the tree: SRAM reads +250.7 ps, writes +377.4 ps | `make memory-slack`, `make path-groups`; doc/memory_map.rst |
-| CI time | near 20 minutes | 17 min 47 s on a clean clone of f2554c6 | runs/ci.rst |
+| CI time | near 20 minutes | 15 min 8 s on a clean clone of d4dd68f with this commit's CI flow | runs/ci.rst |
 
 ## Fixes in this commit, by class
 
@@ -165,11 +165,11 @@ file) before it routes.
 
 runs the model tests, `signoff run signoff/rbi.toml --only
 lock,design,bench,coverage,mutants`, the four-state run, the flow through
-global placement (its own variant `ci`, without the routability loop) with
-its checks, and then `signoff run --early`, the floorplan check and the
-scan shift simulation side by side. `.ci/run` installs what it needs and
-calls it; it passed on a clean clone of f2554c6 with an empty HOME in 17
-minutes 47 seconds.
+global placement (its own variant `ci`, without the timing-driven and
+routability-driven modes) with its checks, and then `signoff run --early`,
+the floorplan check and the scan shift simulation side by side. `.ci/run`
+installs what it needs and calls it; it passed on a clean clone of d4dd68f
+with this commit's CI flow and an empty HOME in 15 minutes 8 seconds.
 
 Other targets:
 
