@@ -191,17 +191,21 @@ signoff: setup
 # synthesis depends on it, so that make rebuilds none of them.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
-# The stage swaps cells in place and routes nothing unless buffers are
-# allowed (ECO_SLEW_BUFFERS, ECO_HOLD_BUFFERS in flow/eco.tcl). One thread
-# count serves the stage and its router, pinned so that it repeats exactly.
+# The stage extracts the routed database in a run of its own (extraction
+# reorders the wires of the database it reads), then swaps cells in place
+# and routes nothing unless buffers are allowed (ECO_SLEW_BUFFERS,
+# ECO_HOLD_BUFFERS in flow/eco.tcl). One thread count serves the stage and
+# its router, pinned so that it repeats exactly.
 ECO_THREADS ?= 4
 
 .PHONY: eco
 eco: setup
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
+	rm -f $(WORK_HOME)/objects/asap7/rbi/$(ECO_VARIANT)/5_4_eco_*.spef
 	cp -p $(filter-out $(RESULTS)/5_route.% $(RESULTS)/6_%,$(wildcard $(RESULTS)/*)) $(ECO_RESULTS)/
 	cd $(ECO_RESULTS) && for file in clock_period.txt $$(ls | LC_ALL=C sort | grep -vx clock_period.txt); do touch $$file; sleep 0.01; done
+	ECO_SOURCE_DIR=$(RESULTS) $(ORFS_AT)$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_SOURCE_DIR=$(RESULTS) ECO_ROUTE_THREADS=$(ECO_THREADS) $(ORFS_AT)$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 clean-flow:

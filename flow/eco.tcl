@@ -29,6 +29,23 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Each net's wire encoding as loaded (its entry count), so that a change to
+# the wires of a net that the stage did not mean to reroute is seen
+proc wire_prints {block skip} {
+  set prints [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set prints [$net getName] none
+    } else {
+      dict set prints [$net getName] [$wire count]
+    }
+  }
+  return $prints
+}
+set loaded_prints [wire_prints $block {}]
+
 # TIMING FROM EXTRACTED WIRES
 # OpenRCX has one rules file, so the same SPEF serves both corners.
 define_process_corner -ext_model_index 0 X
@@ -59,10 +76,20 @@ proc flavour_counts {block} {
   return [list $cells $slvt]
 }
 
+# The wires before any change are read from the SPEF of the extraction
+# step (flow/eco_extract.tcl), since extracting here would reorder every
+# wire of the database that this stage writes. The wires after it are
+# extracted once the database is written.
 proc extract_and_report {stage} {
   set spef $::env(OBJECTS_DIR)/5_4_eco_$stage.spef
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {$stage eq "before"} {
+    if {![file exists $spef]} {
+      utl::error FLW 906 "ECO: no SPEF of the routed database at $spef; run flow/eco_extract.tcl first."
+    }
+  } else {
+    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -380,19 +407,6 @@ utl::info FLW 901 "ECO: $swapped flavour swaps, $added cells added, $resized mov
 # The routed database keeps the global router's guides for every net, and
 # the detailed router assigns tracks to, and builds its first passes over,
 # whatever has guides. Guides are therefore kept for the changed nets only.
-proc wire_prints {block skip} {
-  set prints [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      dict set prints [$net getName] none
-    } else {
-      dict set prints [$net getName] [list [$wire getLength] [$wire count]]
-    }
-  }
-  return $prints
-}
 
 set rerouted 0
 set route_violations 0
@@ -420,7 +434,6 @@ if {$netlist_changed} {
     }
     $net clearGuides
   }
-  set prints [wire_prints $block $touched]
 
   # The router's first passes build a worker on every gcell of the grid,
   # each loading all the wires under it. The changed nets are therefore
@@ -531,15 +544,21 @@ if {$netlist_changed} {
   set route_seconds [expr {[clock seconds] - $route_start}]
   set_thread_count $::env(NUM_CORES)
 
-  # Wires of nets the ECO did not touch, against their state before routing
-  dict for {name print} [wire_prints $block $touched] {
-    if {![dict exists $prints $name] || [dict get $prints $name] ne $print} {
-      incr others_changed
-    }
-  }
   log_cmd filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+# Wires of nets the ECO did not touch, against their state as loaded. With
+# nothing rerouted, any change is an error: the database would no longer
+# be the routed one.
+dict for {name print} [wire_prints $block $touched] {
+  if {![dict exists $loaded_prints $name] || [dict get $loaded_prints $name] ne $print} {
+    incr others_changed
+  }
+}
+if {$others_changed > 0 && !$netlist_changed} {
+  utl::error FLW 907 "ECO: the wires of $others_changed nets changed although no net was rerouted."
 }
 
 # WRITE
