@@ -224,4 +224,81 @@ Not done
   takes 16 minutes at four threads on this block, since the router offers
   no pin access for single cells.
 - The stage's extraction is kept in the written database, which grew from
-  293 MB to 380 MB.
+  293 MB to 380 MB. (Mended for ``r5c_eco``: see the last section.)
+
+Run r5: hold through the launching register
+-------------------------------------------
+
+On ``r5``'s routed database the stage met setup (+7.7 ps) and mended the
+one slew pin, but left hold at FF at -2.4 ps ("0 hold swaps tried on 4
+endpoints"). The failing path, read with ``report_checks -path_delay min
+-corner fast`` on the stage's database and SPEF, runs from
+``u_store_mom/enable_high$_SDFF_PP0_`` (SDFHx1, L) through a hold buffer
+(HB4xp67, R) and an inverter (INVx1, R) into ``u_store_mom/u_bank_hi/u_macro``
+pin ``ce_in``, whose Liberty asks 50 ps of hold:
+
+.. code-block:: text
+
+   301.3 ^ u_store_mom/enable_high$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   339.3 ^ u_store_mom/enable_high$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+   380.2 ^ u_store_mom/hold42314/Y (HB4xp67_ASAP7_75t_R)
+   397.9 v u_store_mom/_0571_/Y (INVx1_ASAP7_75t_R)
+   398.5   data arrival time
+   340.9 ^ u_store_mom/u_bank_hi/u_macro/clk (through u_bank_hi/u_gate/u_cell)
+    10.0   clock uncertainty
+    50.0   library hold time
+   400.9   data required time
+    -2.4   slack (VIOLATED)
+
+Both data cells were already in the slowest flavour, and the stage never
+offered the launching register. It now does, last, and keeps the swap only
+if the register's own data-pin hold stays met as well as setup. On ``r5``
+the stage swapped ``u_store_mom/enable_high`` and ``u_kick/out_body[6]``
+from L to R, and hold at FF went from -2.4 to +1.1 ps with setup unchanged
+(+7.7 ps) and nothing rerouted (variant ``r5b_eco``).
+
+Run r5b: the stage's extraction reordered the routed wires
+----------------------------------------------------------
+
+The sign-off of ``r5b_eco`` failed in ``lvs``:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 593 s
+           fail gds/wires: 43 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 3.123 um, on M2 at 56.994 3.393 um, on M2 at 60.996 3.591 um, on M2 at 9.114 15.543 um, on M2 at 132.816 23.337 um and 38 more
+
+KLayout's stream-out of ``r5b_eco`` warned 46 times "Joining path (or
+parts of it) because of short-edged begin or end segments" on M2; that of
+``r4`` gave none, and that of ``r4_eco`` 54. The first listed shape belongs
+to ``g_reduce[1].u_lane/...sum_n[45]``. In ``r5``'s routed database its
+wire is the router's pieces, with an M2 patch on the via:
+
+.. code-block:: text
+
+   + ROUTED M2 ( 56997 3123 0 ) ( 57000 * )
+   NEW M2 ( 57000 3123 ) ( 58941 * )
+   ...
+   NEW M2 ( 58941 3285 ) RECT ( -23 -9 0 9 )  ;
+
+After the ECO stage it was one ordered path with a 3 nm end segment and no
+patch:
+
+.. code-block:: text
+
+   + ROUTED M1 ( 58941 3285 ) VIA12 VIA23 ( * 3123 ) VIA23 ( 57000 * ) ( 56997 * 0 ) ;
+
+The stage had extracted the database before writing it, and OpenRCX
+orders each net's wire as it extracts. A test on ``r5``'s routed database
+(read, count each net's wire entries, extract, count again) found the
+encoding of 180,222 of 180,691 nets changed, 56 entries to 10 on the
+first. The stage now reads the SPEF of a separate extraction run
+(``flow/eco_extract.tcl``) and extracts only after writing, and it stops
+with an error if any net that it did not reroute has a different entry
+count when it writes. The same count, taken before and after an
+extraction, is what found the 180,222 changed nets above. The earlier
+comparison of wire lengths had compared pointer names, since
+``dbWire getLength`` comes back to Tcl as a pointer.
+
+On ``r5`` the new stage (variant ``r5c_eco``, 593 s, 9.1 GB) made the same
+three swaps with the same slacks, changed no wire, and wrote a database of
+300 MB, as routed (``r5b_eco``'s was 390 MB).
