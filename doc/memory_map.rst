@@ -14,7 +14,8 @@ Each wrapper passes the macro's clock through a clock gate of its own
 macro's chip enable, which comes from a register, so the macro is clocked
 only on the edge that performs its access. ``scan_en`` opens every gate, so
 the macros are clocked throughout scan shift. The gates came into the RTL
-after run ``r4``, whose macros are clocked directly.
+after run ``r4``, whose macros are clocked directly; run ``r5`` (the
+release database, ECO variant ``r5c_eco``) has them.
 
 Stores
 ------
@@ -196,20 +197,21 @@ lies in front of it, so the engine's read has no bank select. The timed path
 is one cycle from the macro clock through its output and the channel wire to
 that register. Orientation, momentum and velocity share one read address,
 and the position store has its own for the prefetch. The read data
-registers are placed by the placer, not fixed. In run ``r4`` their median
-positions lay at the south end of their channels, just below the macro row,
-except the position pair's, 5 um east of its channel.
+registers are placed by the placer, not fixed. In ``r5c_eco`` their
+median positions lie 3 to 6 um below the macro row (y 126.5 um): in their
+channels for the velocity, orientation and momentum pairs, and under the
+position pair's high bank, 4 um east of its channel, for the position
+pair.
 
 APB read. The same address and control registers drive the macro. The bank
 select sits in the register file, ``rbi_regs``, in front of ``rsp_rdata``.
 It is a 32-bit select over the 20 halves of the 640-bit bus, steered by the
 registered macro number and half (``acc_macro`` and ``access_half``), so
-the macro's output crosses it into ``rsp_rdata`` in one cycle. In run
-``r4`` ``rsp_rdata`` lay just south of the orientation pair (x 100 to
-127 um, y 113 to 117 um). The select therefore gathers from the position
-pair, about 90 um to the west of that register, to the constants column,
-about 180 um to its east, which is why the constants macros have the
-smallest APB margin.
+the macro's output crosses it into ``rsp_rdata`` in one cycle. In
+``r5c_eco`` ``rsp_rdata`` lies just south of the orientation pair (x 98 to
+112 um, y 110 to 115 um), as in ``r4``. The select therefore gathers from
+the position pair, about 90 um to the west of that register, to the
+constants column, about 180 um to its east.
 
 Read slack
 ----------
@@ -217,44 +219,43 @@ Read slack
 The macro timing views are typical only and are derated by 10% in the
 constraints, so every figure here is an estimate.
 
-=============================  ==================  ==================  ======
+=============================  ==================  ==================  ========
 path kind                      worst setup (SS)    worst hold (SS/FF)  run
-=============================  ==================  ==================  ======
-engine read, any macro         +476.8 ps           +89.6 ps            r4
-engine read, body-state pairs  +537.3 ps           +89.6 ps            r4
-APB bank select, any macro     +71.2 ps            +235.7 ps           r4
-APB bank select, body state    +120.8 ps           +235.7 ps           r4
-=============================  ==================  ==================  ======
+=============================  ==================  ==================  ========
+engine read, any macro         +592.7 ps           +98.7 ps            r5c_eco
+engine read, body-state pairs  +592.7 ps           +98.7 ps            r5c_eco
+APB bank select, any macro     +219.8 ps           +189.2 ps           r5c_eco
+APB bank select, body state    +219.8 ps           +189.2 ps           r5c_eco
+=============================  ==================  ==================  ========
 
-The figures are the worst over the macros from ``make memory-slack`` on the
-routed layout of run ``r4``, with the flow's own extraction. The table below
-gives each macro. The engine's read of a constants macro ends in the site
-offsets or the type word register of ``rbi_const``, not in a pair's read
-data register.
+The figures are the worst over the macros from ``make memory-slack
+FLOW_VARIANT=r5c_eco`` on the release database (run ``r5`` after the ECO
+stage), with the flow's own extraction of the final layout. The table
+below gives each macro. The engine's read of a constants macro ends in the
+site offsets or the type word register of ``rbi_const``, not in a pair's
+read data register.
 
 =================================  ============  ============  ===========  ===========
 macro                              engine setup  engine hold   APB setup    APB hold
 =================================  ============  ============  ===========  ===========
-``u_store_pos/u_bank_lo/u_macro``  +537.3 ps     +128.9 ps     +120.8 ps    +278.0 ps
-``u_store_pos/u_bank_hi/u_macro``  +539.0 ps     +121.8 ps     +134.1 ps    +271.6 ps
-``u_store_vel/u_bank_lo/u_macro``  +558.6 ps     +115.3 ps     +145.4 ps    +265.9 ps
-``u_store_vel/u_bank_hi/u_macro``  +561.3 ps     +113.8 ps     +166.0 ps    +260.5 ps
-``u_store_ori/u_bank_lo/u_macro``  +558.6 ps     +122.5 ps     +245.4 ps    +235.7 ps
-``u_store_ori/u_bank_hi/u_macro``  +557.3 ps     +123.4 ps     +237.0 ps    +239.8 ps
-``u_store_mom/u_bank_lo/u_macro``  +573.0 ps     +89.6 ps      +190.0 ps    +246.0 ps
-``u_store_mom/u_bank_hi/u_macro``  +563.2 ps     +90.8 ps      +170.0 ps    +252.5 ps
-``u_const/u_frames/u_macro``       +476.8 ps     +184.7 ps     +71.2 ps     +319.4 ps
-``u_const/u_types/u_macro``        +499.3 ps     +176.7 ps     +79.4 ps     +313.8 ps
+``u_store_pos/u_bank_lo/u_macro``  +602.0 ps     +166.0 ps     +221.1 ps    +247.2 ps
+``u_store_pos/u_bank_hi/u_macro``  +592.7 ps     +99.2 ps      +281.3 ps    +202.2 ps
+``u_store_vel/u_bank_lo/u_macro``  +614.0 ps     +98.7 ps      +272.4 ps    +217.8 ps
+``u_store_vel/u_bank_hi/u_macro``  +615.1 ps     +116.1 ps     +266.8 ps    +218.8 ps
+``u_store_ori/u_bank_lo/u_macro``  +634.9 ps     +139.6 ps     +376.2 ps    +189.2 ps
+``u_store_ori/u_bank_hi/u_macro``  +634.8 ps     +139.9 ps     +354.4 ps    +196.9 ps
+``u_store_mom/u_bank_lo/u_macro``  +607.9 ps     +171.2 ps     +279.1 ps    +211.4 ps
+``u_store_mom/u_bank_hi/u_macro``  +593.7 ps     +167.5 ps     +219.8 ps    +224.5 ps
+``u_const/u_frames/u_macro``       +604.6 ps     +125.4 ps     +251.5 ps    +236.7 ps
+``u_const/u_types/u_macro``        +628.4 ps     +155.1 ps     +222.1 ps    +248.0 ps
 =================================  ============  ============  ===========  ===========
 
-Setup is at SS and hold the worse of SS and FF, all in run ``r4``. In
-``r2`` the worst figures were +481.8 and +150.4 ps for engine reads and
-+118.8 and +300.7 ps for the APB bank select. In ``r4`` each macro has a
-clock buffer of its own and the constants macros are clocked up to 90 ps
-after the register median, which takes that much from the APB bank
-select's setup margin. The clock gate in each wrapper, which ``r4`` does
-not have, adds its delay to the macro's clock path, so the next run's
-figures will differ.
+Setup is at SS and hold the worse of SS and FF, all in ``r5c_eco``. In
+``r4``, without the clock gates, the worst figures were +476.8 and
++89.6 ps for engine reads and +71.2 and +235.7 ps for the APB bank select,
+with the constants macros the tightest on APB setup (+71.2 and +79.4 ps).
+In ``r5c_eco`` every macro has at least +219.8 ps there. The causes of that
+change were not traced path by path.
 
 Floorplan
 ---------

@@ -2,16 +2,16 @@ name,figure,value
 rbi,bench_cycles_per_body,20
 rbi,bench_workload_from_ns,206213
 rbi,bench_workload_to_ns,216332
-rbi,cell_area_um2,24619.6
+rbi,cell_area_um2,24911.4
 rbi,core_area_um2,50367
 rbi,die_area_um2,52412.4
 rbi,excepted_endpoints,645
 rbi,exceptions,9
-rbi,hold_slack_ns,-0.00144
+rbi,hold_slack_ns,0.001147
 rbi,max_delays_ns,10.943
 rbi,period_ns,0.943
-rbi,power_mw,66.7736
-rbi,setup_slack_ns,-0.035703
-rbi,synth_cells,141268
-rbi,timed_endpoints,87804
-rbi,wire_length_um,940271
+rbi,power_mw,39.1068
+rbi,setup_slack_ns,0.007734
+rbi,synth_cells,141650
+rbi,timed_endpoints,88088
+rbi,wire_length_um,952856
