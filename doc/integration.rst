@@ -9,10 +9,11 @@ clocks, resets and scan sit on the south edge. Signals use M1 to M7, a third
 of the M7 tracks stay free for the tile's broadcast, and M8 and M9 carry
 power, with the block's supply pins on M9.
 
-The block is not signed off yet. Figures below come from run ``r4``, the
-latest routed run, unless a row says otherwise, and the release run will
-replace them. What each port does is specified in the Champlain-RBI
-interface, and the memories in the Champlain-RBI memory map.
+The block is signed off: ``signoff run`` gave SIGNOFF PASS at ``rbi`` on
+run ``r5c_eco``, the routed database of run ``r5`` after the ECO stage.
+Figures below come from that sign-off unless a row says otherwise. What
+each port does is specified in the Champlain-RBI interface, and the
+memories in the Champlain-RBI memory map.
 
 Pins
 ----
@@ -23,8 +24,7 @@ query (``flow/pins.tcl``):
 - ``site_valid``, ``site_ready`` and ``site_data`` on the west edge below
   the macro row, spread evenly and alternating between M4 and M6
 - ``pos_valid``, ``pos_ready`` and ``pos_data`` on the east edge below the
-  macro column, in the same way (from the next run on, the span ends
-  2.16 um lower, by the gap now left inside the column)
+  macro column, in the same way
 - everything else on the south edge on M5, with ``clk``, ``rst_n`` and
   ``scan_en`` at the middle, APB to the west of them, and the ``scan_in`` and
   ``scan_out`` pair of each chain under that chain's eighth of the core
@@ -42,7 +42,7 @@ The budgets of the ports are set against the mean clock arrival at the port
 registers, so the top needs that arrival for each clock. ``clk`` has
 one tree from its south pin, and ``apb_clk`` has its own.
 
-.. list-table:: Clock arrival at the port registers, run ``r4``
+.. list-table:: Clock arrival at the port registers, run ``r5c_eco``
    :header-rows: 1
 
    * - clock
@@ -52,26 +52,28 @@ one tree from its south pin, and ``apb_clk`` has its own.
      - port-register skew, SS / TT / FF (sign-off)
    * - ``clk``
      - 943 ps
-     - 562.8 to 622.5 ps, mean 594.4 ps
-     - 511.7 / 384.4 / 313.4 ps
-     - 33.0 / 35.6 / 38.3 ps, limit 47.15 ps
+     - 583.5 to 648.1 ps, mean 614.7 ps
+     - 530.8 / 399.6 / 326.2 ps
+     - 32.9 / 37.9 / 42.8 ps, limit 47.15 ps
    * - ``apb_clk``
      - 10 ns
-     - 263.8 to 273.1 ps, mean 270.1 ps
-     - 228.8 / 166.2 / 131.9 ps
-     - 4.7 / 4.4 / 4.5 ps, limit 500 ps
+     - 249.2 to 274.1 ps, mean 263.9 ps
+     - 218.7 / 158.2 / 125.1 ps
+     - 12.7 / 10.0 / 8.6 ps, limit 500 ps
 
 The clock report (``make clock-report``) reads the tree's database with
-placement parasitics. Over all registers it gave ``clk`` 559.2 to 657.0 ps
-and ``apb_clk`` 263.8 to 275.1 ps. Sign-off reads the routed database with
+placement parasitics. Over all registers it gave ``clk`` 582.1 to 692.8 ps
+and ``apb_clk`` 249.2 to 274.1 ps (``r5``). The port-register skew is the
+largest distance of a port register's arrival from the mean; at FF it is
+42.8 ps against 47.15 ps, with ``u_site_in/input_record[14]`` the latest. Sign-off reads the routed database with
 extracted parasitics. The two clocks are asynchronous, and the block times
 the handshake between them with a one-period bound and no hold check
 (``constraints/func.sdc``). In scan shift both clocks run at 10 ns, in phase.
 
-In ``r4``, 135 clock gates stop idle units. Each SRAM wrapper now gates its
-macro's clock with the macro's chip enable too, which ``r4`` does not have,
-so the SRAM clock arrival of ``r4`` (611 to 667 ps after the tree) will
-change. Every gate opens on ``scan_en``.
+145 clock gates stop idle units: 135 on register groups and one in each
+SRAM wrapper, opened by the macro's chip enable and placed at the macro's
+clock pin. Every gate opens on ``scan_en``. Clock-pin slew at TT is at most
+45.6 ps (limit 60 ps).
 
 Resets
 ------
@@ -119,13 +121,12 @@ Port budgets
 
 The budgets are the specification's, against the mean clock arrival at the
 port registers. The slacks are the worst over the ports of each row from
-the sign-off of run ``r4`` in the functional mode, with extracted
-parasitics and 5% derates. Sign-off keeps the worst path at each endpoint,
-so a port whose path is not the worst at its endpoint is missing from a
-cell, and its own slack is larger. The release run will replace these
-figures.
+the sign-off of run ``r5c_eco`` in the functional mode, with extracted
+parasitics and 5% derates, read from its timing tables. Sign-off keeps the
+worst path at each endpoint, so a port whose path is not the worst at its
+endpoint is missing from a cell, and its own slack is larger.
 
-.. list-table:: Port slack in the functional mode, run ``r4``
+.. list-table:: Port slack in the functional mode, run ``r5c_eco``
    :header-rows: 1
 
    * - ports
@@ -134,37 +135,37 @@ figures.
      - hold SS / TT / FF (ps)
    * - ``site_valid``, ``site_data``
      - 425 ps, min 0
-     - +23.6 / +190.6 / +282.4
-     - +77.4 / +38.6 / +7.2
+     - +23.6 / +191.4 / +282.3
+     - +78.8 / +40.2 / +15.9
    * - ``site_ready``
      - 375 ps, min 0
-     - +330.4 / +389.2 / +420.0
-     - +159.9 / +116.5 / +91.4
+     - +279.9 / +350.5 / +389.6
+     - +213.9 / +152.5 / +116.7
    * - ``pos_valid``, ``pos_data``
      - 375 ps, min 0
-     - +223.1 / +322.4 / +379.5
-     - +106.3 / +73.8 / +53.6
+     - +251.3 / +347.5 / +402.4
+     - +107.5 / +73.9 / +55.6
    * - ``pos_ready``
      - 425 ps, min 0
-     - +84.6 / +200.4 / +257.3
-     - +64.6 / +42.9 / +28.8
+     - +69.4 / +185.2 / +245.2
+     - +88.0 / +65.0 / +58.4
    * - APB inputs and ``apb_rst_n``
      - 4.5 ns, min 0
-     - +4692.1 / +4848.6 / +4929.7
-     - +27.3 / +14.7 / +6.5
+     - +4712.9 / +4863.5 / +4939.1
+     - +30.0 / +19.7 / +9.4
    * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
      - 4.5 ns, min 0
-     - +4993.2 / +5060.5 / +5098.6
-     - +104.0 / +70.1 / +50.3
+     - +4978.3 / +5052.8 / +5094.0
+     - +94.7 / +65.0 / +46.8
    * - ``rst_n``
      - 424 ps (45% of the period), min 0
-     - +226.6 / +305.1 / +350.5
-     - +39.8 / +20.9 / +10.6
+     - +206.1 / +289.3 / +335.6
+     - +57.0 / +37.3 / +24.9
 
-Every budget was met at every corner in ``r4``. ``apb_enable`` is not read,
-and ``scan_en`` is held low in this mode. In scan shift every port has
-4.5 ns against a 10 ns clock. The worst port setup slack there was
-+4692.1 ps at SS, and hold was as in the functional mode.
+Every budget is met at every corner. ``apb_enable`` is not read, and
+``scan_en`` is held low in this mode. In scan shift every port has 4.5 ns
+against a 10 ns clock. The worst port setup slack there is +4712.9 ps at
+SS, and hold is as in the functional mode.
 
 APB
 ---
@@ -229,7 +230,7 @@ The top owns a third of the M7 tracks for the inter-tile broadcast. The
 floorplan (``flow/reserve_m7.tcl``) draws them as vertical stripes of M7
 blockage over the full height. The width of the block over a 20 um target
 pitch gives the stripe count, and each stripe holds a third of the tracks
-of its pitch. In ``r4`` that is 15 stripes of 107 tracks, one every
+of its pitch. That is 15 stripes of 107 tracks, one every
 319 tracks (20.416 um), 1,605 of the 4,799 tracks (33.4%). The table under
 Pins gives each stripe.
 
@@ -237,26 +238,26 @@ No shape of the block lies in a stripe. The floorplan check holds the
 supply wires and pins to that on the placed database, and a search of the
 routed DEF of ``r4`` found no M7 wire and no via pad on M7 in a stripe. The
 block uses little M7 of its own, the via stacks from M6 to M8 outside the
-stripes and 1,710 um of signal wire (0.47% of the layer at global route,
-run ``r4``). The LEF abstract leaves M7 open over the stripes.
+stripes and 2,731 um of signal wire (``r5c_eco``; 0.77% of the layer at
+global route in ``r5``). The LEF abstract leaves M7 open over the stripes,
+and its check passes on ``r5c_eco`` (Views).
 
 Power
 -----
 
 The block takes VDD and VSS on its M9 straps, which run north to south over
 the full height and are its only supply pins. The table under Pins gives
-those of ``r4``, 14 straps of each net, 1.6 um wide, 21.6 um apart. The
-grid now committed (``flow/pdn.tcl``) has 15 straps of each net, 2.0 um
-wide and 20.4 um apart, VSS and VDD alternating 10.2 um apart, with the
+those of ``r5c_eco``: 15 straps of each net, 2.0 um wide and 20.4 um
+apart (``flow/pdn.tcl``), VSS and VDD alternating 10.2 um apart, with the
 first VSS strap centred 4.68 um and the first VDD strap 14.88 um from the
-west edge. It has not been routed yet.
+west edge.
 
 The drop analysis assumes the tile's bumps on those straps
 (``scripts/power_sources.py``, which writes the ``[power]`` sources of
 ``signoff/rbi.toml``). Each strap has one bump every 43.2 um, with
 neighbouring straps of a net offset by half that, so a rail's bumps are 29.7
 um from their nearest neighbours. Each bump is one ideal feed point at its
-centre, 60 of each net on the committed grid and 56 on that of ``r4``. The
+centre, 60 of each net. The
 chip's own drop to those points adds to the block's, so the chip's budget
 for its grid must leave the block its 2.5% per rail.
 
@@ -267,21 +268,20 @@ for its grid must leave the block its 2.5% per rail.
      - value
      - run
    * - power on the workload, TT
-     - 66.8 mW, of which the ten macros 54.8 mW
-     - ``r4``
+     - 39.1 mW, of which the ten macros 26.6 mW, clock 6.4 mW and leakage
+       1.5 mW
+     - ``r5c_eco``
    * - static drop, 2.5% limit per rail
-     - VDD 4.6%, VSS 7.4%, worst at the type-constant macro
-     - ``r4``
-   * - static drop with the committed grid
-     - VDD 1.4%, VSS 2.4%
-     - grid trial on the routed layout of ``r2``
+     - VDD 0.70% (4.89 mV, at ``u_store_pos/u_bank_lo``), VSS 1.19%
+       (8.36 mV, at ``u_const/u_types``)
+     - ``r5c_eco``
 
 The workload is the bench's sustained run at 1.06 GHz. The macros' power is
 what their Liberty gives plus 2.5 mW for each macro, the specification's
 estimate from an abstract model, so the macro power and the drop are
-estimates and err high. The SRAM clock gates, new since ``r4``, stop the
-clock energy that the macros' Liberty charges on every edge. Their effect
-has not been measured.
+estimates and err high. ``r4``, without the SRAM clock gates, drew 66.8 mW,
+of which the macros 54.8 mW; the gates stop the clock energy that the
+macros' Liberty charges on every edge.
 
 Scan
 ----
@@ -297,23 +297,23 @@ DLLx1 cell) before the ``clk`` flops. The four flops of the two reset
 synchronizers are left off the chains, and no chain ends on a
 synchronizer's first stage.
 
-.. list-table:: Chains of run ``r4`` (``make scan-shift``)
+.. list-table:: Chains of run ``r5`` (``make scan-shift``)
    :header-rows: 1
 
    * - chains
      - flops each
      - lockup latch
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6
-     - 2,749
+   * - 0, 4
+     - 2,757
      - none
      - inverted
-   * - 1, 5, 7
-     - 2,750
+   * - 1, 2, 5, 6, 7
+     - 2,758
      - none
      - not inverted
    * - 3
-     - 2,750
+     - 2,758
      - one
      - not inverted
 
@@ -370,41 +370,32 @@ them after the verdict. Two checks run with every ``make views``:
   clock to output at ``site_ready``, the ``pos_`` outputs and the APB
   outputs) with the block's own timing on the extracted design at the same
   corner, without derates, input drivers or output loads. Arcs must agree
-  within 1 ps. On run ``r4`` all 1,208 arcs agreed within 0.002 ps at each
-  corner.
+  within 1 ps. On ``r5c_eco`` all 1,208 arcs agreed within 0.002 ps at
+  each corner, and the LEF check found its 15 stripes open over the full
+  height. Each check also ran on a wrong input and failed, as it must: the
+  LEF before its stripes were opened (31 failures) and the SS abstract
+  against the FF timing (1,173 failures).
 
 The timing abstract keeps only the latest clock to output of each port. On
-``r4`` the block's earliest output arrival came up to 26.2 ps (SS), 20.0 ps
-(TT) and 16.6 ps (FF) before that figure, at ``pos_data`` and
-``site_ready``, so a hold check at the top on these outputs must allow that
-much. The abstracts model the functional mode only; scan ports are present
+``r5c_eco`` the block's earliest output arrival came up to 29.9 ps (SS),
+21.4 ps (TT) and 17.7 ps (FF) before that figure (the check reports the
+amount, not the port), so a hold check at the top on these outputs must
+allow that much. The abstracts model the functional mode only; scan ports are present
 but not timed.
 
 Open items
 ----------
 
-These misses stand in ``signoff/pending`` with their figures.
+Nothing stands in ``signoff/pending``. What the chip team should know:
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - miss, run ``r4``
-   * - timing
-     - setup at SS -35.7 ps on 87 endpoints, from the site input's read
-       pointer into a reduce lane, and hold at FF -1.4 ps on one SRAM chip
-       enable
-   * - slew
-     - 82 pins over 320 ps at SS, worst 389 ps
-   * - static drop
-     - 4.6% on VDD and 7.4% on VSS with the grid of ``r4`` (the committed
-       grid is not yet routed)
-   * - clocks
-     - clock-pin slew at TT up to 93.6 ps against 60 ps on 34 pins
-   * - routing
-     - one M4 spacing marker at a corner of the type-constant macro, where
-       the site-frame macro stands on it with no gap (the floorplan now
-       leaves 2.16 um between them, not yet routed)
+- The margins that decide a top's own checks are thin at the block's edge:
+  hold at FF +1.1 ps inside the block, port-register skew 42.8 ps at FF
+  against 47.15 ps, and ``site_data`` setup +23.6 ps at SS.
+- The SRAM timing and power views are typical only, so every path through a
+  macro and the macro power (26.6 of 39.1 mW) are estimates.
+- No clean-checkout ``make signoff`` has yet run through detailed routing
+  and sign-off; a clean clone reproduced ``r5``'s databases through global
+  routing (the project's run records, section Release 1.0).
 
 Pin list
 --------

@@ -3,9 +3,10 @@ Closure by class of violation
 
 Run ``r4`` was the first full sign-off (SIGNOFF FAIL). We sorted its
 misses by class, fixed each at its cause and put every fix into run ``r5``,
-which starts from synthesis with the RTL of 4c9d637. ``r5`` is judged here
-on the flow's own estimates after the tree and after global routing; it has
-not been routed or signed off yet, so its column is not a sign-off figure.
+which starts from synthesis with the RTL of 4c9d637. ``r5`` was judged on
+the flow's own estimates after the tree and after global routing, then
+routed; ``r5c_eco``, its routed database after the ECO stage, gave SIGNOFF
+PASS (runs/release.rst). The last column ends with that sign-off's figure.
 ``r4_eco`` is ``r4``'s routed database after the ECO stage, signed off for
 slack and slew only (runs/eco.rst).
 
@@ -23,40 +24,50 @@ slack and slew only (runs/eco.rst).
        setup margin 20 ps at global route; Vt swaps in the ECO stage
      - ``r5`` after the tree: -0.3 ps on 1 endpoint, and the site input's
        worst path +3.0 ps; ``r5`` routed and extracted, before the ECO:
-       +7.7 ps; ``r4_eco``: +7.7 ps
+       +7.7 ps; ``r4_eco``: +7.7 ps; ``r5c_eco`` sign-off: +7.7 ps at SS
    * - estimates against extraction
      - the repair saw -2.4 ps and 0 slew pins; extraction gave -35.7 ps and
        82 pins
      - slew margin 40%, slew repair after timing repair (runs/estimates.rst)
      - ``r5`` at global route: setup +14.1 ps on estimates; routed and
-       extracted: +7.7 ps, 1 slew pin (321.9 ps)
+       extracted: +7.7 ps, 1 slew pin (321.9 ps); sign-off read the same
+       +7.7 ps
    * - slew at SS
      - 82 pins over 320 ps, worst 389 ps
      - as above, and driver swaps in the ECO stage
      - ``r4_eco``: 12 pins at SS, 47 at FF (two nets); ``r5`` routed,
-       before the ECO: 1 pin at 321.9 ps
+       before the ECO: 1 pin at 321.9 ps; ``r5c_eco`` sign-off: 0 pins at
+       every corner, worst 278.6 ps
    * - clock-pin slew at TT
      - 93.6 ps on 34 pins; six SRAMs on one leaf's input net
      - a clock gate for each SRAM at its pin; leaves cut into groups of at
        most 50 um (runs/clock_tree.rst)
-     - ``r5`` after the tree: 41.5 ps, none over 60 ps
+     - ``r5`` after the tree: 41.5 ps, none over 60 ps; ``r5c_eco``
+       sign-off: 45.6 ps, none over; port skew 42.8 ps at FF (limit
+       47.15 ps)
    * - hold at FF
      - -1.4 ps on ``u_store_mom/u_bank_hi/u_macro/ce_in``
      - hold swaps in the ECO stage, margin 1 ps on extracted wires
      - ``r4_eco``: +1.95 ps in both modes; ``r5`` routed, before the ECO:
-       -2.4 ps
+       -2.4 ps on the same chip enable; after the ECO, whose hold loop now
+       also offers the launching register: +1.1 ps (``r5c_eco`` sign-off,
+       both modes)
    * - static IR drop
      - 4.6% VDD, 7.4% VSS (old grid)
      - the grid of 67a678b
-     - 1.37% and 2.43% on ``r2``'s layout; ``r5`` not yet routed
+     - 1.37% and 2.43% on ``r2``'s layout; ``r5c_eco`` sign-off: VDD
+       0.70%, VSS 1.19% (39.1 mW on the workload, against 66.8 mW in
+       ``r4``)
    * - routing
      - one M4 spacing marker at the type macro's corner
      - a 2.16 um gap in the constants column
-     - ``r5``: 0 router violations (runs/routing.rst)
+     - ``r5``: 0 router violations (runs/routing.rst); ``r5c_eco``
+       sign-off: routing, drc and lvs pass
    * - ECO stage
      - rerouted the whole die (1.5 M guides read), stopped
      - swaps in place, no routing unless buffers are allowed
-     - ``r4_eco``: 177 swaps, 0 nets rerouted, 10 minutes
+     - ``r4_eco``: 177 swaps, 0 nets rerouted, 10 minutes; ``r5c_eco``:
+       3 swaps, 0 nets rerouted, wires as routed (runs/eco.rst)
    * - router memory
      - 48.9 GB peak on a 48 GB machine, swap file made by hand
      - cause found (finished workers held per batch); memory-and-swap

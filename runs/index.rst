@@ -152,15 +152,38 @@ standard cells after synthesis, macros apart.
      - :doc:`eco`
    * - ``r5``, all the closure fixes, from synthesis
      - 4c9d637, flow of 00f9c07 (tree built again after b59c208)
-     - routed (0 router violations); ECO, final stage and sign-off running
+     - routed (0 router violations); the ECO variants below
      - -0.3 after the tree (1 endpoint); +14.1 after global route; +7.7
        routed and extracted
      - 0 after global route
      - -2.4 ps routed and extracted (44 + 714 buffers before)
      - 0 (25.9% of resources, M7 0.77%), 1,227,247 um
-     - router 0 violations; sign-off not yet
+     - router 0 violations
      - 141,660 / 26,919
      - :doc:`closure`, :doc:`clock_tree`, :doc:`routing`
+   * - ``r5b_eco``, ECO of d4dd68f on ``r5``'s routed database
+     - as ``r5``
+     - ECO (3 swaps, two of them launching registers for hold), final
+       stage, sign-off stopped after its drc, slack and electrical checks
+     - +7.7 (sign-off)
+     - 0
+     - +1.1 ps (ECO stage)
+     - not changed
+     - FAIL: 43 shapes missing from the GDS, 33,163 V1 enclosure and other
+       markers, from wires reordered by the stage's extraction
+     - as ``r5``
+     - :doc:`eco`
+   * - ``r5c_eco``, ECO of b8edcfc on ``r5``'s routed database (release 1.0)
+     - as ``r5``
+     - ECO (the same 3 swaps, wires as routed), final stage, own checks,
+       SIGNOFF PASS, release run, views
+     - +7.7 SS, +185.2 TT, +245.2 FF (sign-off)
+     - 0
+     - +7.8 / +9.2 / +1.1 ps at SS / TT / FF, both modes (sign-off)
+     - not changed; 952,856 um
+     - pass (drc, lvs, routing)
+     - 141,650 synthesized / 24,911 placed
+     - :doc:`release`, :doc:`eco`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once
@@ -194,4 +217,4 @@ results up to placement.
 
 runs/signoff.csv is generated: ``signoff run ... --record``, which ``make
 signoff`` passes, writes the figures of the run that it judged there. The
-committed file holds those of run ``r4``.
+committed file holds those of run ``r5c_eco``.

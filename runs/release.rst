@@ -1,0 +1,132 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 11bdfef. Its sign-off database is ``r5c_eco``: the
+routed database of run ``r5`` after the ECO stage.
+
+How the database was built
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - files
+   * - synthesis to detailed routing
+     - ``make signoff FLOW_VARIANT=r5`` up to routing (tree built again
+       after b59c208), 12 routing threads
+     - RTL of 4c9d637, flow of 00f9c07
+   * - ECO stage
+     - ``make eco FLOW_VARIANT=r5c`` on a hard-linked copy of ``r5``'s
+       results
+     - flow of b8edcfc
+   * - final stage and own checks
+     - ``make orfs-finish FLOW_VARIANT=r5c_eco``, ``make check-floorplan``,
+       ``fourstate``, ``scan-shift``, ``clock-report`` (``FLOW_VARIANT=r5c``),
+       ``make memory-slack FLOW_VARIANT=r5c_eco``
+     - b8edcfc
+   * - sign-off
+     - ``signoff run signoff/rbi.toml -D variant=r5c_eco --out build/signoff
+       -j 6 --record``
+     - bddc62d (pending list emptied)
+   * - release run
+     - ``signoff run signoff/rbi.toml -D variant=r5c_eco --out
+       build/signoff-release -j 8 --release``
+     - 11bdfef (figures recorded)
+   * - views
+     - ``make views FLOW_VARIANT=r5c_eco``
+     - 11bdfef
+
+These are the commands of the ``make signoff`` recipe, run one by one on a
+database that was already routed. Between 00f9c07 and 11bdfef the files
+that the stages up to routing read changed only in comments (``git diff
+00f9c07 11bdfef -- rtl constraints flow Makefile design.json models``
+lists ``flow/clock_split.tcl``, a comment, and otherwise the ECO stage's
+files, the Makefile's ECO and CI parts and the pending list).
+
+Clean checkout
+--------------
+
+A clone of d4dd68f in a folder of its own ran ``make signoff`` (8 threads,
+``nice 10``) from synthesis. It was stopped once its global routing was
+written (after 2 h 46 min), so that its detailed routing, which peaks
+near 49 GB, would not run beside the sign-off. Its databases were compared
+with ``r5``'s by a listing of every instance's name, master, location and
+orientation (a one-off OpenROAD script, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - instances
+     - listing, clean clone
+     - listing, ``r5``
+   * - ``3_place.odb``
+     - 157,871
+     - 671db35b3f97
+     - 671db35b3f97
+   * - ``4_cts.odb``
+     - 167,884
+     - f8de1deb9efc
+     - f8de1deb9efc
+   * - ``5_1_grt.odb``
+     - 170,093
+     - 11a5c443fbbc
+     - 11a5c443fbbc
+
+The synthesized netlists differ only in their ``src`` attributes, which
+name the checkout's folder. The database files themselves differ for the
+same reason. Detailed routing, the ECO stage and sign-off were not run from
+the clean clone, so that part of "from a clean checkout" is not shown.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1901 s
+   PASS  ir           2 of 2 items passed, 1930 s
+   PASS  clocks       16 of 16 items passed, 3127 s
+   PASS  drc          3 of 3 items passed, 3442 s
+   PASS  routing      6 of 6 items passed, 3979 s
+   figures: bench_cycles_per_body=20 bench_workload_from_ns=2.0621e+05 bench_workload_to_ns=2.1633e+05 synth_cells=1.4165e+05 die_area_um2=52412 core_area_um2=50367 cell_area_um2=24911 wire_length_um=9.5286e+05 power_mw=39.107 period_ns=0.943 setup_slack_ns=0.007734 hold_slack_ns=0.001147 timed_endpoints=88088 exceptions=9 excepted_endpoints=645 max_delays_ns=10.943
+   SIGNOFF PASS rbi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items that bound the design (from the run's report):
+
+.. code-block:: text
+
+   setup/func/SS        0.007734 ns, u_pos_out/read_pointer[2]$_SDFFE_PP0P_/QN to u_pos_out/pos_data[106]$_DFFE_PP_/D
+   hold/func/FF         0.001147 ns, u_seq/body_sites[0]$_DFFE_PP_/QN to u_seq/reduce_sites[0]$_DFFE_PP_/D
+   port_skew/func/FF/clk  0.04278 ns (at most 0.04715), u_site_in/input_record[14]$_DFF_P_/CLK at 0.369, mean 0.3262
+   slew/func/TT (clock) 45.613 ps (at most 60), u_pos_out/pos_data[5]$_DFFE_PP_/CLK
+   slew/func/FF         0 pins over; worst clkleaf_69/A 0.2786 ns (at most 0.32)
+   drop/VSS             1.1939 % (at most 2.5), 8.36 mV at u_const/u_types/u_macro (296.612, 113.136)
+   drop/VDD             0.69886 % (at most 2.5), 4.89 mV at u_store_pos/u_bank_lo/u_macro (10.52, 147.648)
+   total power          39.11 mW on the run test=workload, mode func, corner TT
+
+Notes that the run gave and that stay true of the release: the macros'
+timing views are typical only, so paths through them are estimates; the
+power of the macros is what their Liberty and the specification's 2.5 mW a
+macro give; the DRC deck ran on 112 of the die's 558 windows and does not
+judge 88,596 markers in 17 rules that stock blocks break too; ASAP7 has no
+LVS deck, so LVS traced metal and vias to the cells' pins; against the RTL,
+84 of 68,553 compare points rest on 64 random runs of 20,000 cycles; the
+two surviving mutants are those listed in the README.
+
+The first release run, started beside this one, failed only in ``record``,
+because it compared with the figures of ``r4`` that runs/signoff.csv held
+until this run recorded its own:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail power_mw: 39.107, recorded as 66.774 (within 1.34)
+           fail setup_slack_ns: 0.007734, recorded as -0.035703 (within 0.0189)
+   SIGNOFF FAIL rbi (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release run
+-----------
+
+(filled in from the release run)

@@ -8,131 +8,105 @@ moves its center and sends out the rebuilt site positions. It holds up to
 256 bodies of 32 types in ten SRAM macros and takes one body every 20 cycles
 at 1.06 GHz. It is one flat block in SystemVerilog on ASAP7, taken through
 OpenROAD-flow-scripts with our own synthesis script and floorplan, grid,
-scan, placement and clock hooks.
+scan, placement, clock and ECO hooks.
 
 ![Placement](doc/placed.png)
 
-Placement of run `r5` (RTL of 4c9d637, flow of 00f9c07) on its routed
-database after the ECO stage (`r5_eco/5_route.odb`), drawn by
-`scripts/draw_placement.py`; filler and tap cells are left white. Macros
-are dark grey along the north edge, with the constants column at the
-north-east corner now split by its 2.16 um gap; the rotation engine lies
-under and east of the macro row, the reduce lanes in the south-west, the
-rebuild lanes and the output in the south-east.
+Placement of run `r5` on its final database after the ECO stage
+(`r5c_eco/6_final.odb`), drawn by `scripts/draw_placement.py`; filler and
+tap cells are left white. Macros are dark grey: four pairs along the north
+edge and the constants column, split by a 2.16 um gap, at the north-east
+corner. The rotation engine lies under and east of the macro row, the
+reduce lanes in the south-west, the rebuild lanes and the output in the
+south-east.
 
-**The block is not signed off.** The last full sign-off is run `r4`
-(SIGNOFF FAIL: setup, hold at FF, slew, clock-pin slew, IR drop and one
-router marker). This commit carries a fix for each of those classes, and
-run `r5` is the first run with them all. It was built from synthesis with
-this commit's RTL (4c9d637) and flow and judged through the clock tree and
-global routing (setup +14.1 ps and no overflow on the flow's estimates),
-and routed with no router violation; on its extracted wires, before the ECO
-stage, setup is met (+7.7 ps), hold misses by 2.4 ps and one pin is 1.9 ps
-over the slew limit. The ECO stage mended the slew pin by one swap and left
-hold at FF -2.4 ps on four endpoints, where it found no cell to swap. Its
-final stage and sign-off did not finish in this session (see Open). The
-release (1.0) has not been made.
+**The block is signed off.** `signoff run signoff/rbi.toml` gave SIGNOFF
+PASS at `rbi` (28 checks passed, none open) on `r5c_eco`, the routed
+database of run `r5` after the ECO stage, and `signoff run --release` on
+the same database is recorded in runs/release.rst. Release 1.0 is commit
+11bdfef: its RTL, constraints, flow and sign-off configuration built and
+signed off that database (runs/release.rst says how, and what was reused).
 
 ## Targets and results
 
-Figures name their run. `r4` is the last full sign-off (`make signoff
-FLOW_VARIANT=r4`: flow of e1465dd on the placement of `r3`), `r5` is
-synthesis to global route with the RTL and flow of this commit, judged on
-the flow's own estimates, and `r4_eco` is `r4`'s routed database after the
-ECO stage of this commit, signed off for timing only.
+Every figure below is from the sign-off of `r5c_eco` (`signoff run
+signoff/rbi.toml -D variant=r5c_eco --record`, figures in
+runs/signoff.csv) unless the last column names another source.
 
-| target | specification | measured | run |
+| target | specification | release 1.0 (`r5c_eco`) | source |
 |---|---|---|---|
-| throughput | at most 20 cycles a body | 20.00 | bench `+test=workload` (RTL of this commit) |
-| bench runs | all pass | RTL 14 of 14 (CI, f2554c6); final netlist 20 of 20 (gatesim, `r4`) | sign-off bench, gatesim |
-| equivalence | final netlist against synthesis and RTL | equiv and rtl pass | `r4` |
-| mutants | sign-off's bars | pass, 29 of 30 killed and 1 proved equivalent by sign-off; two survivors shown equivalent in the bench (below) | `signoff --only mutants`, this commit's bench |
-| coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | CI |
-| outline | 307.152 x 170.64 um, fixed from the freeze | 307.152 x 170.64 um; starting utilization 53.7%, placed 58.6% | floorplan check, `r5` and CI |
-| core clock | 943 ps at SS, routed | `r4` routed: -35.7 ps on 87 endpoints; `r4_eco`: +7.7 ps; `r5` after the tree (estimates): -0.3 ps on 1 endpoint; `r5` after global route (estimates): +14.1 ps; `r5` routed and extracted, before the ECO: +7.7 ps | sign-off slack; runs/eco.rst; runs/clock_tree.rst |
-| hold at SS and FF | no violation | `r4` FF -1.4 ps on 1 endpoint; `r4_eco` +1.95 ps in both modes; `r5` routed and extracted, before the ECO: -2.4 ps | sign-off slack |
-| clock tree | port registers within 47 ps of their mean; clock-pin slew 60 ps at TT | `r4` sign-off: clock-pin slew 93.6 ps on 34 pins, port skew passes; `r5` after the tree (estimates): clock-pin slew 41.5 ps, none over 60 ps; port-register skew 64.6 ps | `make clock-report`; runs/clock_tree.rst |
-| slew | 320 ps at SS | `r4` 82 pins over (worst 389 ps); `r4_eco` 12 at SS, 47 at FF (two nets in a rebuild lane); `r5` routed, before the ECO: 1 pin, 321.9 ps | sign-off electrical; ECO stage |
-| size bar | at most 150,000 synthesized cells | 141,268 (`r4`) | sign-off size |
-| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); global route M7 use 0.77% (`r5`) | doc/integration.rst; `r5` |
-| scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift`, CI |
-| four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate`, CI |
-| SLVT share | at most 28% | 3.1% after the ECO (`r4_eco`) | ECO summary, floorplan check |
-| routing | M1 to M7, reservation kept | `r4`: one M4 marker at the constants column; `r5`: no overflow at global route (25.9% of resources), detailed route 0 violations in 1 h 48 min at 12 threads (peak 48.9 GB with swap) | `r4` sign-off; `r5`, runs/routing.rst |
-| LVS, DRC | clean | pass | `r4` |
-| static IR drop | 2.5% per rail | `r4` (old grid): VDD 4.6%, VSS 7.4%; this commit's grid on `r2`'s layout: 1.37% and 2.43% | sign-off ir; runs/power_grid.rst |
-| power | on the workload | 66.8 mW at TT | `r4` |
-| memory read slack | positive | `r4`: engine reads +476.8 ps or more, APB bank select +71.2 ps or more at SS; `r5` after the tree: SRAM reads +250.7 ps, writes +377.4 ps | `make memory-slack`, `make path-groups`; doc/memory_map.rst |
-| CI time | near 20 minutes | 15 min 8 s on a clean clone of d4dd68f with this commit's CI flow | runs/ci.rst |
+| throughput | at most 20 cycles a body | 20.00 | sign-off bench, `test=workload` |
+| bench runs | all pass | RTL 10 of 10 runs; synthesized and final netlists 20 of 20 from four starting states each | sign-off bench, gatesim |
+| equivalence | final netlist against synthesis and RTL | pass; against the RTL, 84 of 68,553 compare points rest on 64 random runs of 20,000 cycles | sign-off equiv, rtl |
+| mutants | sign-off's bars (85% all, 70% control) | 96.7% and 95.0%; the two survivors are shown equivalent in the bench (Open) | sign-off mutants |
+| coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | sign-off coverage |
+| size bar | at most 150,000 synthesized cells | 141,650 (133,525 logic cells, buffers and ties aside) | sign-off size |
+| outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.0% | sign-off goals, placement; floorplan check |
+| core clock | 943 ps at SS | setup +7.7 ps at SS, +185.2 ps at TT, +245.2 ps at FF | sign-off slack |
+| hold | no violation at SS, TT, FF | +7.8 / +9.2 / +1.1 ps, both modes | sign-off slack |
+| port budgets | the specification's, every corner | all met; tightest `site_data` setup +23.6 ps at SS (doc/integration.rst) | sign-off timing tables |
+| clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 32.9 / 37.9 / 42.8 ps at SS / TT / FF; 45.6 ps, none over | sign-off clocks |
+| slew and load | 320 ps at SS | 0 pins over at every corner, worst 278.6 ps (FF) | sign-off electrical |
+| SLVT share | at most 28% | 4.1% | ECO stage summary |
+| scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift` |
+| four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` |
+| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 2,731 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
+| routing | M1 to M7, no violation | 0 rule violations, opens or shorts; 952,856 um of wire | sign-off routing |
+| DRC, LVS | clean | pass (the deck ran on 112 of the die's 558 windows; 88,596 markers in 17 rules that stock blocks break too are not judged); LVS traced by metal, no device extraction on ASAP7 | sign-off drc, lvs |
+| static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.19% at the 60 bump points of each rail | sign-off ir |
+| power | on the workload | 39.1 mW at TT, of which the macros 26.6 mW | sign-off power |
+| memory read slack | positive | engine reads +592.7 ps setup, +98.7 ps hold; APB bank select +219.8 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
+| CI time | near 20 minutes | 15 min 8 s on a clean clone of d4dd68f with this CI flow | runs/ci.rst |
 
-## Fixes in this commit, by class
+What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
+IR drop and a router marker) and what mended each class is in
+runs/closure.rst.
 
-Each goes into `r5`; runs/closure.rst gives the before-and-after rows.
+## How the release database was built
 
-- Setup: the site input keeps one copy of its FIFO read pointer for each
-  8-bit slice of the head, so no register drives more than 32 selects (one
-  pointer drove 1,600 and set `r4`'s worst paths). The ECO stage meets the
-  rest by threshold-voltage swaps in place, with no rerouting
+- Run `r5`: synthesis, floorplan, placement, clock tree, global and
+  detailed routing from the RTL of 4c9d637 and the flow of 00f9c07
+  (`make signoff` up to routing). Between 00f9c07 and 11bdfef, `git diff
+  -- rtl constraints flow Makefile` shows, for those stages, only comments
+  (`flow/clock_split.tcl`, the ECO part of the Makefile); the rest is the
+  ECO stage, the CI variant and the pending list.
+- ECO stage (`make eco FLOW_VARIANT=r5c`, flow of b8edcfc, equal to
+  11bdfef): three threshold-voltage swaps in place, nothing rerouted
   (runs/eco.rst).
-- Estimates against extraction (runs/estimates.rst): on `r4` the
-  extracted slews at the failing pins were 1.31 to 1.59 times the global
-  route's estimates, while per-layer R and C were 0.87 and 0.89 of them.
-  The repair after global route now keeps 40% below the slew limit and
-  20 ps of setup margin, and repairs slew once more after timing repair.
-- Clocks: each SRAM is clocked through its own clock gate, opened by the
-  chip enable (the macro's Liberty charges clock energy on every edge),
-  placed at the macro pin; register leaves are cut into groups of at most
-  50 um and drivers follow their registers (runs/clock_tree.rst).
-- Hold: the ECO stage swaps data-path cells one flavour slower where setup
-  allows; its margin is 1 ps, since its extraction equals sign-off's.
-- Routing: the constants column now has a 2.16 um gap between its macros.
-- IR drop: the committed grid (67a678b) is in `r5`.
-- ECO: `make eco` swaps cells in place and routes nothing unless buffers
-  are allowed; `make signoff` runs it after routing and signs off the ECO
-  variant.
-- Router memory: the peak (about 48 GB) comes from finished workers held
-  until their batch is written, not from threads (runs/router_memory.rst).
-  `make signoff` checks that memory and swap hold 75 GiB before routing and,
-  as root, adds a swap file (`scripts/route_memory.sh`).
-- Mutants: a directed water body kills the bit-15 mutant; the
-  `u_const.type_enable` and `u_regs.rsp_valid` reset mutants are shown
-  equivalent in the bench's comments (no port can see either).
-- Specification against RTL: the memory map and plan now say that an
-  engine read is one cycle under one address register with a load enable,
-  that the APB bank select sits in front of the response register, and
-  that an APB memory write reaches the macro seven core cycles after the
-  request, inside one `apb_clk` period.
+- Then the rest of the `make signoff` recipe on `r5c`: final stage,
+  floorplan check, four-state run, scan shift, clock report, memory slack,
+  `signoff run ... --record` and `make views`.
+- A clean clone of d4dd68f rebuilt the same stages under `make signoff`:
+  its databases after placement, after the clock tree and after global
+  route hold the same instances, masters, places and orientations as
+  `r5`'s (runs/release.rst). That run was stopped after global routing to
+  leave memory for the sign-off, so no clean-checkout run has yet gone
+  through detailed routing and sign-off.
 
 ## Open
 
-- `r5` is routed (0 router violations) and through the ECO stage (setup
-  met, slew 0, hold at FF -2.4 ps on four endpoints that need a delay
-  cell), but its final stage and sign-off had not finished at this commit. `make signoff FLOW_VARIANT=r5`
-  continues it from the routed database if the build folder survives; the
-  figures of record must come from `make signoff` on a clean checkout.
-- Port-register skew after the tree is 64.6 ps on estimates in `r5`
-  (limit 47.15 ps at sign-off on extracted wires; `r4` read 59.7 ps on
-  estimates and passed at 33 ps).
-- IR drop with the new grid on a routed layout of its own: not yet run.
-  On `r2`'s layout VSS read 2.43% against 2.5%, with little margin at the
-  east constants macro.
-- Slew after the ECO on `r4`: 12 pins at SS and 47 at FF on two nets of
-  rebuild lane 0, which need buffers; a buffered ECO's detailed route has
-  not been brought within memory (runs/eco.rst).
-- The two equivalent mutants stay listed: `u_const.type_enable` stuck at 1
-  (extra reads after the data is taken) and the reset value of
-  `u_regs.rsp_valid` (masked by the crossing's hold in reset).
-- Size: 141,268 synthesized cells against the plan's 57,000; `SITE_LANES`
+- No clean-checkout `make signoff` has run to the end (see above). The
+  issue's figures of record are those of `r5c_eco`.
+- Mutants that survive: `u_const.type_enable` stuck at 1 (extra reads after
+  the data is taken) and the reset value of `u_regs.rsp_valid` (masked by
+  the crossing's hold in reset). Both are shown equivalent in the bench's
+  comments; sign-off lists them as survivors.
+- Size: 141,650 synthesized cells against the plan's 57,000; `SITE_LANES`
   stays 2 (doc/plan.rst, RTL freeze).
-- The two SRAM wrappers repeat the clock gate's instance (seven lines), and
-  the engine's and series' Booth-row instances are alike; sharing them is
-  an RTL change left for after the release run.
-- Release 1.0, its `make signoff --release` run and the integration
-  notes' release figures are not done; doc/integration.rst carries `r4`'s.
+- Repeated RTL that an RTL change would share: the two SRAM wrappers'
+  clock-gate instance (seven lines), the engine's and the series' Booth-row
+  instances, and other pairs that `duplicates` lists. None was changed
+  after the release database was synthesized.
+- Margins that are thin: hold at FF +1.1 ps, setup at SS +7.7 ps, port
+  skew 42.8 ps at FF against 47.15 ps. A top that sees its own hold 4 to
+  6 ps worse than a block alone would need that margin inside the block.
+- A buffered ECO (hold or slew buffers) has not been routed to the end;
+  the stage used for the release only swaps cells.
+- The timing views of the macros are typical only, so every path through
+  an SRAM is an estimate, as is the macro power.
 
-signoff/pending lists each miss that the last full sign-off (`r4`) saw,
-with its figure. The block is flat, so flat timing across levels does not
-apply.
+signoff/pending is empty. The block is flat, so flat timing across levels
+does not apply.
 
 ## Layout
 
