@@ -129,4 +129,48 @@ until this run recorded its own:
 Release run
 -----------
 
-(filled in from the release run)
+``signoff run signoff/rbi.toml -D variant=r5c_eco --out
+build/signoff-release -j 8 --release`` at 11bdfef, after the sign-off had
+recorded its figures, 3,259 s of wall time beside a detailed route of the
+clean clone:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 524 s
+   PASS  mutants      2 of 2 items passed, 610 s
+   PASS  electrical   13 of 13 items passed, 978 s
+   PASS  slack        36 of 36 items passed, 985 s
+   PASS  ir           2 of 2 items passed, 1779 s
+   PASS  gatesim      20 of 20 items passed, 1972 s
+   PASS  drc          3 of 3 items passed, 2224 s
+   PASS  clocks       16 of 16 items passed, 2271 s
+   PASS  routing      6 of 6 items passed, 3259 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles_per_body=20 bench_workload_from_ns=2.0621e+05 bench_workload_to_ns=2.1633e+05 synth_cells=1.4165e+05 die_area_um2=52412 core_area_um2=50367 cell_area_um2=24911 wire_length_um=9.5286e+05 power_mw=39.107 period_ns=0.943 setup_slack_ns=0.007734 hold_slack_ns=0.001147 timed_endpoints=88088 exceptions=9 excepted_endpoints=645 max_delays_ns=10.943
+   SIGNOFF PASS rbi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"verdict": "PASS"`` and ``"release": true``. Every
+figure equals the sign-off run's. The project lists no ``[[fault]]``, so
+the release bars added no fault of their own.
+
+Views
+-----
+
+``make views FLOW_VARIANT=r5c_eco`` (15 minutes) wrote the GDS, the LEF
+abstract, Liberty abstracts at SS, TT and FF, the netlists, SPEF and SDC
+into ``build/views/r5c_eco``. The LEF check passed (15 stripes, 424 pins,
+0 failures) and failed, as it must, on the LEF before its stripes were
+opened (31 failures). The abstract check passed at each corner, all 1,208
+port arcs within 0.002 ps of the block's own timing, and failed, as it
+must, on the SS abstract against FF timing (1,173 failures).
+
+.. code-block:: text
+
+   layout     90.60 s   1470448 KB
+   lef         5.98 s    556476 KB
+   timing SS 273.99 s   2618572 KB
+   timing TT 260.79 s   2640404 KB
+   timing FF 260.90 s   2648232 KB

@@ -23,9 +23,10 @@ south-east.
 **The block is signed off.** `signoff run signoff/rbi.toml` gave SIGNOFF
 PASS at `rbi` (28 checks passed, none open) on `r5c_eco`, the routed
 database of run `r5` after the ECO stage, and `signoff run --release` on
-the same database is recorded in runs/release.rst. Release 1.0 is commit
-11bdfef: its RTL, constraints, flow and sign-off configuration built and
-signed off that database (runs/release.rst says how, and what was reused).
+the same database gave SIGNOFF PASS with the release bars (29 passed).
+Release 1.0 is commit 11bdfef: its RTL, constraints, flow and sign-off
+configuration built and signed off that database. runs/release.rst gives
+both runs, how the database was built and what was reused.
 
 ## Targets and results
 
