@@ -109,6 +109,17 @@ runs/closure.rst.
 signoff/pending is empty. The block is flat, so flat timing across levels
 does not apply.
 
+## Hand-off views
+
+`make signoff` ends with `make views` on the signed-off variant. On an
+existing routed and finished variant, `make views FLOW_VARIANT=r5c_eco`
+writes into build/views/r5c_eco/: the GDS with fill, a LEF abstract with
+M7 open over the 15 reserved stripes, Liberty timing abstracts of mode
+`func` at SS, TT and FF (one corner a session, from an SDC without
+`set_driving_cell`), the final netlist with and without physical cells,
+SPEF for each corner and the SDC of each mode. It checks the LEF and each
+abstract (doc/integration.rst, section Views). None of them is committed.
+
 ## Layout
 
 | folder | contents |
