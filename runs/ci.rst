@@ -262,3 +262,7 @@ lock, design, bench, coverage, mutants, the four-state run, the flow check,
 ``signoff run --early`` (PARTIAL, 4 passed), the floorplan check (starting
 utilization 53.7%, placed 57.6%) and the scan shift through 8 chains.
 Global placement's step took 1:58 (``global_placement`` 56 s).
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 1d20cc7 (release
+records) passed in 11 minutes 47 seconds of wall time (34 minutes of user
+time), beside the clean clone's detailed route (12 threads, ``nice 10``).

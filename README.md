@@ -57,7 +57,7 @@ runs/signoff.csv) unless the last column names another source.
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.19% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.1 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +592.7 ps setup, +98.7 ps hold; APB bank select +219.8 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 15 min 8 s on a clean clone of d4dd68f with this CI flow | runs/ci.rst |
+| CI time | near 20 minutes | 11 min 47 s on a clean clone of 1d20cc7 | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
@@ -154,8 +154,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of d4dd68f
-with this commit's CI flow and an empty HOME in 15 minutes 8 seconds.
+installs what it needs and calls it; it passed on a clean clone of 1d20cc7
+with an empty HOME in 11 minutes 47 seconds.
 
 Other targets:
 
