@@ -394,8 +394,9 @@ Nothing stands in ``signoff/pending``. What the chip team should know:
 - The SRAM timing and power views are typical only, so every path through a
   macro and the macro power (26.6 of 39.1 mW) are estimates.
 - No clean-checkout ``make signoff`` has yet run through detailed routing
-  and sign-off; a clean clone reproduced ``r5``'s databases through global
-  routing (the project's run records, section Release 1.0).
+  and sign-off. A clean clone reproduced ``r5``'s placed cells through
+  global routing, but its detailed route did not repeat ``r5``'s exactly
+  (the project's run records, section Release 1.0).
 
 Pin list
 --------

@@ -77,8 +77,34 @@ orientation (a one-off OpenROAD script, not committed):
 
 The synthesized netlists differ only in their ``src`` attributes, which
 name the checkout's folder. The database files themselves differ for the
-same reason. Detailed routing, the ECO stage and sign-off were not run from
-the clean clone, so that part of "from a clean checkout" is not shown.
+same reason. The listings cover instances, not global-route guides.
+
+After the sign-off, the clean clone's detailed route was started on its
+own global-route database (``make orfs-route NUM_CORES=12``, the 12 threads
+of ``r5``'s route, ``nice 10``, beside the release run and a CI run). It
+did not repeat ``r5``'s route exactly. The router's violation counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after iteration
+     - ``r5``
+     - clean clone
+   * - 0
+     - 55,023
+     - 54,915
+   * - 1
+     - 10,082
+     - 10,158
+   * - 2
+     - 7,591
+     - not reached (9,230 at 40% of it)
+
+It was stopped at 1 h 34 min, in iteration 2, to land this stop. Where the
+difference comes from (guides that the listings do not cover, or the
+router itself under 12 threads) was not found. So the routed database, and
+every figure after it, has not been shown to come out the same from a
+clean checkout; ``r5``'s route remains the only one signed off.
 
 Sign-off
 --------

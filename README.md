@@ -80,14 +80,16 @@ runs/closure.rst.
 - A clean clone of d4dd68f rebuilt the same stages under `make signoff`:
   its databases after placement, after the clock tree and after global
   route hold the same instances, masters, places and orientations as
-  `r5`'s (runs/release.rst). That run was stopped after global routing to
-  leave memory for the sign-off, so no clean-checkout run has yet gone
-  through detailed routing and sign-off.
+  `r5`'s (runs/release.rst). Its detailed route, run afterwards at the
+  same 12 threads, did not repeat `r5`'s (55,023 against 54,915 router
+  violations after the first iteration) and was stopped in its third
+  iteration; no clean-checkout run has gone through routing and sign-off.
 
 ## Open
 
-- No clean-checkout `make signoff` has run to the end (see above). The
-  issue's figures of record are those of `r5c_eco`.
+- No clean-checkout `make signoff` has run to the end (see above), and the
+  detailed route did not repeat exactly from the clean clone, for a cause
+  not yet found. The figures of record are those of `r5c_eco`.
 - Mutants that survive: `u_const.type_enable` stuck at 1 (extra reads after
   the data is taken) and the reset value of `u_regs.rsp_valid` (masked by
   the crossing's hold in reset). Both are shown equivalent in the bench's
