@@ -184,6 +184,18 @@ standard cells after synthesis, macros apart.
      - pass (drc, lvs, routing)
      - 141,650 synthesized / 24,911 placed
      - :doc:`release`, :doc:`eco`
+   * - ``base`` in a clean clone of d4dd68f (``make signoff``)
+     - 4c9d637 (RTL), flow of d4dd68f
+     - global route (stopped to free memory); detailed route started
+       later at 12 threads and stopped in its third iteration
+     - as ``r5`` through global route (same instances and places)
+     - as ``r5``
+     - not reached
+     - not recorded
+     - router did not repeat ``r5``: 54,915 violations after iteration 0
+       (``r5`` 55,023), 10,158 after 1 (``r5`` 10,082)
+     - 170,093 instances after global route, as ``r5``
+     - :doc:`release`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once

@@ -94,14 +94,14 @@ runs/closure.rst.
   the data is taken) and the reset value of `u_regs.rsp_valid` (masked by
   the crossing's hold in reset). Both are shown equivalent in the bench's
   comments; sign-off lists them as survivors.
-- Size: 141,650 synthesized cells against the plan's 57,000; `SITE_LANES`
-  stays 2 (doc/plan.rst, RTL freeze).
+- Size: 141,650 synthesized cells (`r5c_eco` sign-off) against the plan's
+  57,000; `SITE_LANES` stays 2 (doc/plan.rst, RTL freeze).
 - Repeated RTL that an RTL change would share: the two SRAM wrappers'
   clock-gate instance (seven lines), the engine's and the series' Booth-row
   instances, and other pairs that `duplicates` lists. None was changed
   after the release database was synthesized.
-- Margins that are thin: hold at FF +1.1 ps, setup at SS +7.7 ps, port
-  skew 42.8 ps at FF against 47.15 ps. A top that sees its own hold 4 to
+- Margins that are thin in the `r5c_eco` sign-off: hold at FF +1.1 ps,
+  setup at SS +7.7 ps, port skew 42.8 ps at FF against 47.15 ps. A top that sees its own hold 4 to
   6 ps worse than a block alone would need that margin inside the block.
 - A buffered ECO (hold or slew buffers) has not been routed to the end;
   the stage used for the release only swaps cells.
