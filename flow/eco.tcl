@@ -76,20 +76,15 @@ proc flavour_counts {block} {
   return [list $cells $slvt]
 }
 
-# The wires before any change are read from the SPEF of the extraction
-# step (flow/eco_extract.tcl), since extracting here would reorder every
-# wire of the database that this stage writes. The wires after it are
-# extracted once the database is written.
-proc extract_and_report {stage} {
-  set spef $::env(OBJECTS_DIR)/5_4_eco_$stage.spef
-  if {$stage eq "before"} {
-    if {![file exists $spef]} {
-      utl::error FLW 906 "ECO: no SPEF of the routed database at $spef; run flow/eco_extract.tcl first."
-    }
-  } else {
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-  }
+# Timing on the SPEF of a stage: before any change, the one written by the
+# extraction step (flow/eco_extract.tcl), since extracting here would
+# reorder every wire of the database that this stage writes; after the
+# change, one extracted here once the database is written.
+proc spef_path {stage} {
+  return $::env(OBJECTS_DIR)/5_4_eco_$stage.spef
+}
+proc report_on_spef {stage} {
+  set spef [spef_path $stage]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -114,7 +109,10 @@ proc extract_and_report {stage} {
   return $figures
 }
 
-set before [extract_and_report before]
+if {![file exists [spef_path before]]} {
+  utl::error FLW 906 "ECO: no SPEF of the routed database at [spef_path before]; run flow/eco_extract.tcl first."
+}
+set before [report_on_spef before]
 est::set_parasitics_src detailed_routing
 
 # The global router's callbacks see every master swap and crash unless an
@@ -565,7 +563,9 @@ if {$others_changed > 0 && !$netlist_changed} {
 log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
-set after [extract_and_report after]
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [spef_path after]
+set after [report_on_spef after]
 
 # SUMMARY
 set peak 0
