@@ -45,6 +45,11 @@ that the stages up to routing read changed only in comments (``git diff
 lists ``flow/clock_split.tcl``, a comment, and otherwise the ECO stage's
 files, the Makefile's ECO and CI parts and the pending list).
 
+After the release, cf92300 restructured the ECO stage's timing report
+(no change of behaviour). ``make eco FLOW_VARIANT=r5d`` with it on another
+hard-linked copy of ``r5`` made the same three swaps and wrote a routed
+database byte-identical to ``r5c_eco``'s (``cmp``).
+
 Clean checkout
 --------------
 
