@@ -89,3 +89,43 @@ the adder levels) failed by 96 to 376 ps while the second stages had 83 to
 engine's dot product and update products still carry their operand selects
 in the first stage. Run ``t4`` registers them a cycle ahead, which uses the
 loop's last spare cycle, and its placement meets the -47 ps margin.
+
+Shared Booth functions (tried, not landed)
+------------------------------------------
+
+The engine (``rbi_rotate``) and the series (``rbi_rotate_series``) each
+carry their own radix-4 Booth digit coder and partial-product row
+function; they differ only in digit count, row width and a sign input.
+On 145601e the shared part (one digit from three multiplier bits, and one
+digit's term with its sign bit inverted) was moved into two functions of
+``rbi_pkg`` and both modules called them. Each variant was synthesized
+with ``make synth`` in a build folder of its own, and its
+``1_2_yosys.v``, with the ``src`` attributes removed, was compared
+(``cmp``) with that of the clean clone's run ``base`` (release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - mapped netlist
+   * - the series calls the shared functions, the engine unchanged
+     - identical
+   * - the engine calls the shared digit function, or the shared row
+       function, or both
+     - different: 141,660 cell instances against 141,648, cell mix
+       changed (for example ``OAI22x1`` 2,140 against 2,286)
+   * - the engine unchanged but for one comment line at the top of its file
+     - the same different netlist as the row above
+
+For the comment-only variant, ``1_1_yosys_canonicalize.rtlil`` equals the
+clean run's once the engine's line numbers are taken out of names and
+attributes, so the mapped netlist depends on those line numbers: each
+edit tried that moved the engine's lines gave another netlist (no
+equivalence check was run on these). Sharing the engine's functions therefore needs a new
+run through routing, and was left for the next one: the release keeps the
+RTL that its database was built from. The SRAM wrappers and the two macro
+models were not merged either. One wrapper for both macros is an RTL
+change as well, and would rename each macro instance (``u_macro`` inside a
+generate block), which the memory map and two of our reports name; the
+models are what the bench reads for the two macros, and stay as the
+release's sign-off read them until the same next run.
