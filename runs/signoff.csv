@@ -7,11 +7,11 @@ rbi,core_area_um2,50367
 rbi,die_area_um2,52412.4
 rbi,excepted_endpoints,645
 rbi,exceptions,9
-rbi,hold_slack_ns,0.001147
+rbi,hold_slack_ns,0.00105
 rbi,max_delays_ns,10.943
 rbi,period_ns,0.943
-rbi,power_mw,39.1068
-rbi,setup_slack_ns,0.007734
+rbi,power_mw,39.1091
+rbi,setup_slack_ns,0.00431
 rbi,synth_cells,141650
 rbi,timed_endpoints,88088
-rbi,wire_length_um,952856
+rbi,wire_length_um,953025
