@@ -9,8 +9,9 @@ clocks, resets and scan sit on the south edge. Signals use M1 to M7, a third
 of the M7 tracks stay free for the tile's broadcast, and M8 and M9 carry
 power, with the block's supply pins on M9.
 
-The block is signed off: ``signoff run`` gave SIGNOFF PASS at ``rbi`` on
-run ``r5c_eco``, the routed database of run ``r5`` after the ECO stage.
+The block is signed off: ``make signoff`` on a clean clone of the
+project gave SIGNOFF PASS at ``rbi`` on its variant ``base_eco`` (the
+routed database after the ECO stage), the database of release 1.1.
 Figures below come from that sign-off unless a row says otherwise. What
 each port does is specified in the Champlain-RBI interface, and the
 memories in the Champlain-RBI memory map.
@@ -42,7 +43,7 @@ The budgets of the ports are set against the mean clock arrival at the port
 registers, so the top needs that arrival for each clock. ``clk`` has
 one tree from its south pin, and ``apb_clk`` has its own.
 
-.. list-table:: Clock arrival at the port registers, run ``r5c_eco``
+.. list-table:: Clock arrival at the port registers, run ``base_eco``
    :header-rows: 1
 
    * - clock
@@ -53,19 +54,20 @@ one tree from its south pin, and ``apb_clk`` has its own.
    * - ``clk``
      - 943 ps
      - 583.5 to 648.1 ps, mean 614.7 ps
-     - 530.8 / 399.6 / 326.2 ps
-     - 32.9 / 37.9 / 42.8 ps, limit 47.15 ps
+     - 531.0 / 399.7 / 326.4 ps
+     - 34.1 / 39.2 / 44.2 ps, limit 47.15 ps
    * - ``apb_clk``
      - 10 ns
      - 249.2 to 274.1 ps, mean 263.9 ps
      - 218.7 / 158.2 / 125.1 ps
-     - 12.7 / 10.0 / 8.6 ps, limit 500 ps
+     - 12.6 / 10.0 / 8.6 ps, limit 500 ps
 
 The clock report (``make clock-report``) reads the tree's database with
 placement parasitics. Over all registers it gave ``clk`` 582.1 to 692.8 ps
-and ``apb_clk`` 249.2 to 274.1 ps (``r5``). The port-register skew is the
-largest distance of a port register's arrival from the mean; at FF it is
-42.8 ps against 47.15 ps, with ``u_site_in/input_record[14]`` the latest. Sign-off reads the routed database with
+and ``apb_clk`` 249.2 to 274.1 ps (``base``, the same figures as ``r5``).
+The port-register skew is the largest distance of a port register's
+arrival from the mean; at FF it is 44.2 ps against 47.15 ps, with
+``u_site_in/input_record[14]`` the latest. Sign-off reads the routed database with
 extracted parasitics. The two clocks are asynchronous, and the block times
 the handshake between them with a one-period bound and no hold check
 (``constraints/func.sdc``). In scan shift both clocks run at 10 ns, in phase.
@@ -73,7 +75,7 @@ the handshake between them with a one-period bound and no hold check
 145 clock gates stop idle units: 135 on register groups and one in each
 SRAM wrapper, opened by the macro's chip enable and placed at the macro's
 clock pin. Every gate opens on ``scan_en``. Clock-pin slew at TT is at most
-45.6 ps (limit 60 ps).
+45.4 ps (limit 60 ps).
 
 Resets
 ------
@@ -121,12 +123,12 @@ Port budgets
 
 The budgets are the specification's, against the mean clock arrival at the
 port registers. The slacks are the worst over the ports of each row from
-the sign-off of run ``r5c_eco`` in the functional mode, with extracted
+the sign-off of run ``base_eco`` in the functional mode, with extracted
 parasitics and 5% derates, read from its timing tables. Sign-off keeps the
 worst path at each endpoint, so a port whose path is not the worst at its
 endpoint is missing from a cell, and its own slack is larger.
 
-.. list-table:: Port slack in the functional mode, run ``r5c_eco``
+.. list-table:: Port slack in the functional mode, run ``base_eco``
    :header-rows: 1
 
    * - ports
@@ -135,36 +137,36 @@ endpoint is missing from a cell, and its own slack is larger.
      - hold SS / TT / FF (ps)
    * - ``site_valid``, ``site_data``
      - 425 ps, min 0
-     - +23.6 / +191.4 / +282.3
-     - +78.8 / +40.2 / +15.9
+     - +24.4 / +192.9 / +284.0
+     - +79.9 / +41.6 / +16.0
    * - ``site_ready``
      - 375 ps, min 0
-     - +279.9 / +350.5 / +389.6
-     - +213.9 / +152.5 / +116.7
+     - +280.3 / +350.2 / +389.0
+     - +213.5 / +152.0 / +116.8
    * - ``pos_valid``, ``pos_data``
      - 375 ps, min 0
-     - +251.3 / +347.5 / +402.4
-     - +107.5 / +73.9 / +55.6
+     - +246.0 / +344.3 / +400.2
+     - +102.4 / +69.2 / +52.1
    * - ``pos_ready``
      - 425 ps, min 0
-     - +69.4 / +185.2 / +245.2
-     - +88.0 / +65.0 / +58.4
+     - +66.3 / +183.3 / +244.1
+     - +91.1 / +68.3 / +59.3
    * - APB inputs and ``apb_rst_n``
      - 4.5 ns, min 0
-     - +4712.9 / +4863.5 / +4939.1
-     - +30.0 / +19.7 / +9.4
+     - +4714.1 / +4863.6 / +4938.5
+     - +29.8 / +19.6 / +9.2
    * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
      - 4.5 ns, min 0
-     - +4978.3 / +5052.8 / +5094.0
-     - +94.7 / +65.0 / +46.8
+     - +4978.4 / +5052.9 / +5094.2
+     - +94.5 / +64.7 / +46.4
    * - ``rst_n``
      - 424 ps (45% of the period), min 0
-     - +206.1 / +289.3 / +335.6
-     - +57.0 / +37.3 / +24.9
+     - +206.2 / +289.9 / +335.9
+     - +56.5 / +37.3 / +24.5
 
 Every budget is met at every corner. ``apb_enable`` is not read, and
 ``scan_en`` is held low in this mode. In scan shift every port has 4.5 ns
-against a 10 ns clock. The worst port setup slack there is +4712.9 ps at
+against a 10 ns clock. The worst port setup slack there is +4714.1 ps at
 SS, and hold is as in the functional mode.
 
 APB
@@ -238,16 +240,16 @@ No shape of the block lies in a stripe. The floorplan check holds the
 supply wires and pins to that on the placed database, and a search of the
 routed DEF of ``r4`` found no M7 wire and no via pad on M7 in a stripe. The
 block uses little M7 of its own, the via stacks from M6 to M8 outside the
-stripes and 2,731 um of signal wire (``r5c_eco``; 0.77% of the layer at
+stripes and 2,727 um of signal wire (``base_eco``; 0.77% of the layer at
 global route in ``r5``). The LEF abstract leaves M7 open over the stripes,
-and its check passes on ``r5c_eco`` (Views).
+and its check passes on ``base_eco`` (Views).
 
 Power
 -----
 
 The block takes VDD and VSS on its M9 straps, which run north to south over
 the full height and are its only supply pins. The table under Pins gives
-those of ``r5c_eco``: 15 straps of each net, 2.0 um wide and 20.4 um
+those of ``base_eco``: 15 straps of each net, 2.0 um wide and 20.4 um
 apart (``flow/pdn.tcl``), VSS and VDD alternating 10.2 um apart, with the
 first VSS strap centred 4.68 um and the first VDD strap 14.88 um from the
 west edge.
@@ -270,11 +272,11 @@ for its grid must leave the block its 2.5% per rail.
    * - power on the workload, TT
      - 39.1 mW, of which the ten macros 26.6 mW, clock 6.4 mW and leakage
        1.5 mW
-     - ``r5c_eco``
+     - ``base_eco``
    * - static drop, 2.5% limit per rail
      - VDD 0.70% (4.89 mV, at ``u_store_pos/u_bank_lo``), VSS 1.19%
        (8.36 mV, at ``u_const/u_types``)
-     - ``r5c_eco``
+     - ``base_eco``
 
 The workload is the bench's sustained run at 1.06 GHz. The macros' power is
 what their Liberty gives plus 2.5 mW for each macro, the specification's
@@ -370,15 +372,15 @@ them after the verdict. Two checks run with every ``make views``:
   clock to output at ``site_ready``, the ``pos_`` outputs and the APB
   outputs) with the block's own timing on the extracted design at the same
   corner, without derates, input drivers or output loads. Arcs must agree
-  within 1 ps. On ``r5c_eco`` all 1,208 arcs agreed within 0.002 ps at
+  within 1 ps. On ``base_eco`` all 1,208 arcs agreed within 0.002 ps at
   each corner, and the LEF check found its 15 stripes open over the full
   height. Each check also ran on a wrong input and failed, as it must: the
   LEF before its stripes were opened (31 failures) and the SS abstract
-  against the FF timing (1,173 failures).
+  against the FF timing (1,183 failures).
 
 The timing abstract keeps only the latest clock to output of each port. On
-``r5c_eco`` the block's earliest output arrival came up to 29.9 ps (SS),
-21.4 ps (TT) and 17.7 ps (FF) before that figure (the check reports the
+``base_eco`` the block's earliest output arrival came up to 30.0 ps (SS),
+21.5 ps (TT) and 17.9 ps (FF) before that figure (the check reports the
 amount, not the port), so a hold check at the top on these outputs must
 allow that much. The abstracts model the functional mode only; scan ports are present
 but not timed.
@@ -389,14 +391,11 @@ Open items
 Nothing stands in ``signoff/pending``. What the chip team should know:
 
 - The margins that decide a top's own checks are thin at the block's edge:
-  hold at FF +1.1 ps inside the block, port-register skew 42.8 ps at FF
-  against 47.15 ps, and ``site_data`` setup +23.6 ps at SS.
+  hold at FF +1.05 ps inside the block, setup +4.3 ps at SS, port-register
+  skew 44.2 ps at FF against 47.15 ps, and ``site_data`` setup +24.4 ps at
+  SS. The worst slew is 315.5 ps at SS against 320 ps.
 - The SRAM timing and power views are typical only, so every path through a
   macro and the macro power (26.6 of 39.1 mW) are estimates.
-- No clean-checkout ``make signoff`` has yet run through detailed routing
-  and sign-off. A clean clone reproduced ``r5``'s placed cells through
-  global routing, but its detailed route did not repeat ``r5``'s exactly
-  (the project's run records, section Release 1.0).
 
 Pin list
 --------

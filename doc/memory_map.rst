@@ -14,8 +14,8 @@ Each wrapper passes the macro's clock through a clock gate of its own
 macro's chip enable, which comes from a register, so the macro is clocked
 only on the edge that performs its access. ``scan_en`` opens every gate, so
 the macros are clocked throughout scan shift. The gates came into the RTL
-after run ``r4``, whose macros are clocked directly; run ``r5`` (the
-release database, ECO variant ``r5c_eco``) has them.
+after run ``r4``, whose macros are clocked directly; run ``r5`` and the
+release 1.1 database ``base_eco``, placed as ``r5``, have them.
 
 Stores
 ------
@@ -197,7 +197,7 @@ lies in front of it, so the engine's read has no bank select. The timed path
 is one cycle from the macro clock through its output and the channel wire to
 that register. Orientation, momentum and velocity share one read address,
 and the position store has its own for the prefetch. The read data
-registers are placed by the placer, not fixed. In ``r5c_eco`` their
+registers are placed by the placer, not fixed. In ``base_eco`` their
 median positions lie 3 to 6 um below the macro row (y 126.5 um): in their
 channels for the velocity, orientation and momentum pairs, and under the
 position pair's high bank, 4 um east of its channel, for the position
@@ -208,7 +208,7 @@ select sits in the register file, ``rbi_regs``, in front of ``rsp_rdata``.
 It is a 32-bit select over the 20 halves of the 640-bit bus, steered by the
 registered macro number and half (``acc_macro`` and ``access_half``), so
 the macro's output crosses it into ``rsp_rdata`` in one cycle. In
-``r5c_eco`` ``rsp_rdata`` lies just south of the orientation pair (x 98 to
+``base_eco`` ``rsp_rdata`` lies just south of the orientation pair (x 98 to
 112 um, y 110 to 115 um), as in ``r4``. The select therefore gathers from
 the position pair, about 90 um to the west of that register, to the
 constants column, about 180 um to its east.
@@ -222,15 +222,16 @@ constraints, so every figure here is an estimate.
 =============================  ==================  ==================  ========
 path kind                      worst setup (SS)    worst hold (SS/FF)  run
 =============================  ==================  ==================  ========
-engine read, any macro         +592.7 ps           +98.7 ps            r5c_eco
-engine read, body-state pairs  +592.7 ps           +98.7 ps            r5c_eco
-APB bank select, any macro     +219.8 ps           +189.2 ps           r5c_eco
-APB bank select, body state    +219.8 ps           +189.2 ps           r5c_eco
+engine read, any macro         +590.0 ps           +97.5 ps            base_eco
+engine read, body-state pairs  +590.0 ps           +97.5 ps            base_eco
+APB bank select, any macro     +215.6 ps           +189.2 ps           base_eco
+APB bank select, body state    +215.6 ps           +189.2 ps           base_eco
 =============================  ==================  ==================  ========
 
 The figures are the worst over the macros from ``make memory-slack
-FLOW_VARIANT=r5c_eco`` on the release database (run ``r5`` after the ECO
-stage), with the flow's own extraction of the final layout. The table
+FLOW_VARIANT=base_eco``, run by ``make signoff`` on the release 1.1
+database (a clean clone's run after the ECO stage), with the flow's own
+extraction of the final layout. The table
 below gives each macro. The engine's read of a constants macro ends in the
 site offsets or the type word register of ``rbi_const``, not in a pair's
 read data register.
@@ -238,23 +239,23 @@ read data register.
 =================================  ============  ============  ===========  ===========
 macro                              engine setup  engine hold   APB setup    APB hold
 =================================  ============  ============  ===========  ===========
-``u_store_pos/u_bank_lo/u_macro``  +602.0 ps     +166.0 ps     +221.1 ps    +247.2 ps
-``u_store_pos/u_bank_hi/u_macro``  +592.7 ps     +99.2 ps      +281.3 ps    +202.2 ps
-``u_store_vel/u_bank_lo/u_macro``  +614.0 ps     +98.7 ps      +272.4 ps    +217.8 ps
-``u_store_vel/u_bank_hi/u_macro``  +615.1 ps     +116.1 ps     +266.8 ps    +218.8 ps
-``u_store_ori/u_bank_lo/u_macro``  +634.9 ps     +139.6 ps     +376.2 ps    +189.2 ps
-``u_store_ori/u_bank_hi/u_macro``  +634.8 ps     +139.9 ps     +354.4 ps    +196.9 ps
-``u_store_mom/u_bank_lo/u_macro``  +607.9 ps     +171.2 ps     +279.1 ps    +211.4 ps
-``u_store_mom/u_bank_hi/u_macro``  +593.7 ps     +167.5 ps     +219.8 ps    +224.5 ps
-``u_const/u_frames/u_macro``       +604.6 ps     +125.4 ps     +251.5 ps    +236.7 ps
-``u_const/u_types/u_macro``        +628.4 ps     +155.1 ps     +222.1 ps    +248.0 ps
+``u_store_pos/u_bank_lo/u_macro``  +601.4 ps     +165.4 ps     +215.6 ps    +246.8 ps
+``u_store_pos/u_bank_hi/u_macro``  +590.0 ps     +97.5 ps      +283.2 ps    +201.9 ps
+``u_store_vel/u_bank_lo/u_macro``  +613.6 ps     +99.5 ps      +274.6 ps    +218.1 ps
+``u_store_vel/u_bank_hi/u_macro``  +615.1 ps     +116.6 ps     +267.9 ps    +218.4 ps
+``u_store_ori/u_bank_lo/u_macro``  +632.8 ps     +141.4 ps     +375.8 ps    +189.2 ps
+``u_store_ori/u_bank_hi/u_macro``  +633.3 ps     +141.7 ps     +352.8 ps    +197.2 ps
+``u_store_mom/u_bank_lo/u_macro``  +608.2 ps     +171.1 ps     +274.3 ps    +212.1 ps
+``u_store_mom/u_bank_hi/u_macro``  +594.1 ps     +168.2 ps     +217.0 ps    +225.2 ps
+``u_const/u_frames/u_macro``       +601.9 ps     +127.0 ps     +250.9 ps    +237.5 ps
+``u_const/u_types/u_macro``        +627.9 ps     +155.2 ps     +223.5 ps    +248.6 ps
 =================================  ============  ============  ===========  ===========
 
-Setup is at SS and hold the worse of SS and FF, all in ``r5c_eco``. In
+Setup is at SS and hold the worse of SS and FF, all in ``base_eco``. In
 ``r4``, without the clock gates, the worst figures were +476.8 and
 +89.6 ps for engine reads and +71.2 and +235.7 ps for the APB bank select,
 with the constants macros the tightest on APB setup (+71.2 and +79.4 ps).
-In ``r5c_eco`` every macro has at least +219.8 ps there. The causes of that
+In ``base_eco`` every macro has at least +215.6 ps there. The causes of that
 change were not traced path by path.
 
 Floorplan

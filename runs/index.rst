@@ -186,15 +186,29 @@ standard cells after synthesis, macros apart.
      - :doc:`release`, :doc:`eco`
    * - ``base`` in a clean clone of d4dd68f (``make signoff``)
      - 4c9d637 (RTL), flow of d4dd68f
-     - global route (stopped to free memory); detailed route started
-       later at 12 threads and stopped in its third iteration
+     - global route (stopped to free memory); a first detailed route at
+       12 threads stopped in its third iteration
      - as ``r5`` through global route (same instances and places)
      - as ``r5``
      - not reached
      - not recorded
-     - router did not repeat ``r5``: 54,915 violations after iteration 0
-       (``r5`` 55,023), 10,158 after 1 (``r5`` 10,082)
+     - 54,915 router violations after iteration 0 (``r5`` 55,023), 10,158
+       after 1 (``r5`` 10,082)
      - 170,093 instances after global route, as ``r5``
+     - :doc:`release`
+   * - ``base_eco`` in the same clone at 145601e (``make signoff``,
+       release 1.1)
+     - 4c9d637 (RTL), flow of 145601e
+     - detailed route again from the clone's global route (the same
+       counts after iterations 0 and 1, 0 violations after 1 h 49 min), ECO
+       (1 hold swap), final stage, own checks, SIGNOFF PASS, release run,
+       views
+     - +4.3 SS, +183.3 TT, +244.1 FF (sign-off)
+     - 0
+     - +9.3 / +10.4 / +1.05 ps at SS / TT / FF, both modes (sign-off)
+     - not changed; 953,025 um
+     - pass (drc, lvs, routing)
+     - 141,650 synthesized / 24,911 placed
      - :doc:`release`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
@@ -229,4 +243,4 @@ results up to placement.
 
 runs/signoff.csv is generated: ``signoff run ... --record``, which ``make
 signoff`` passes, writes the figures of the run that it judged there. The
-committed file holds those of run ``r5c_eco``.
+committed file holds those of run ``base_eco`` (release 1.1).

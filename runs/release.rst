@@ -1,11 +1,175 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 1b23a52. Its sign-off database is ``base_eco``
+of a clean clone of the repository: the first database that ``make
+signoff`` built from a clean checkout through routing, the ECO stage and
+sign-off.
+
+How the database was built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - files
+   * - synthesis to global route
+     - ``make signoff`` in a fresh clone, 8 threads, ``nice 10``, beside
+       other runs; stopped after global routing (2 h 46 min), as told
+       under Release 1.0
+     - d4dd68f
+   * - detailed route to views
+     - ``make signoff`` again in the same clone, brought to 145601e
+       (``git pull --ff-only``, by way of b8edcfc): global route found up to date (``make
+       -q`` in the flow), detailed route at 12 threads, ECO stage, final
+       stage, own checks, ``signoff run ... -D variant=base_eco --record``,
+       ``make views``; 12,010 s of wall time, 48.9 GB peak
+     - 145601e
+   * - release run
+     - ``signoff run signoff/rbi.toml -D variant=base_eco --out
+       build/signoff-release -j 8 --release`` in the project's own
+       checkout, on a hard-linked copy of the clone's ``base_eco`` results
+     - 1b23a52 (figures recorded)
+
+Between d4dd68f and 145601e, ``git diff --stat d4dd68f 145601e -- .
+':!*.rst' ':!README.md' ':!runs'`` lists the Makefile (the CI variant and
+the ECO stage), ``flow/eco.tcl`` and ``flow/eco_extract.tcl`` (the ECO
+stage's own extraction run, and its timing report restructured, which on
+``r5`` wrote a byte-identical database, see Release 1.0) and
+``signoff/pending`` (emptied). No input of the stages up to global route
+changed, and ``make -q`` in the flow found synthesis, floorplan,
+placement, clock tree and global route up to date. 1b23a52 adds to
+145601e only records (runs/synthesis.rst and runs/signoff.csv).
+
+Detailed route, 12 threads, from the clone's ``5_1_grt.odb``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54915.    (iteration 0, 25 min)
+   [INFO DRT-0199]   Number of violations = 10158.    (iteration 1, 37 min)
+   [INFO DRT-0199]   Number of violations = 7370.     (iteration 2, 28 min)
+   [INFO DRT-0199]   Number of violations = 204.      (iteration 3, 15 min)
+   [INFO DRT-0199]   Number of violations = 4.        (iteration 4)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:31:06, elapsed time = 01:48:58, memory = 43246.13 (MB), peak = 47752.17 (MB)
+
+The first two counts equal those of the clone's first, stopped route
+(Release 1.0, Clean checkout), so the clone's route repeated itself; run
+``r5``'s differed (55,023 and 10,082) from databases whose instance
+listings match.
+
+ECO stage (flow/eco.tcl), one hold swap, nothing rerouted:
+
+.. code-block:: text
+
+   ECO swap u_store_mom/enable_high$_SDFF_PP0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   [INFO FLW-0901] ECO: 1 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+     corner check WNS before TNS before  WNS after  TNS after
+     fast   hold        -2.6       -2.6        0.0        0.0
+     slew violations 0 -> 0, capacitance violations 0 -> 0, SLVT share 4.1% -> 4.1%
+
+Own checks in the same ``make signoff``: floorplan check passed (starting
+utilization 53.7%, placed 58.5%), four-state run passed for each reset
+alone and both, scan shift passed on all eight chains (2,757 to 2,758
+flops, one lockup latch), clock report as ``r5``'s.
+
+Sign-off in ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        36 of 36 items passed, 972 s
+   PASS  clocks       16 of 16 items passed, 1970 s
+   PASS  routing      6 of 6 items passed, 2459 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rbi: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone's folder has no lock beside it, so that run compared none; the
+release run, in the project's own checkout, did.
+
+Items that bound the design (from the run's report):
+
+.. code-block:: text
+
+   setup/func/SS        0.00431 ns, u_rotate/cycle[0]$_SDFF_PP0_/QN to u_rotate/x_digits[43]$_DFF_P_/D
+   hold/func/FF         0.00105 ns, u_seq/engine_orientation[80]$_DFFE_PP_/QN to u_rotate/entry_q[80]$_DFFE_PP_/D
+   port_skew/func/FF/clk  0.044179 ns (at most 0.04715), u_site_in/input_record[14]$_DFF_P_/CLK at 0.3705, mean 0.3264
+   slew/func/TT (clock) 45.39 ps (at most 60), u_pos_out/pos_data[5]$_DFFE_PP_/CLK
+   slew/func/SS         0 pins over; worst u_rotate/_40418_/A 0.3155 ns (at most 0.32)
+   drop/VSS             1.194 % (at most 2.5), 8.36 mV at u_const/u_types/u_macro (296.612, 113.136)
+   drop/VDD             0.69886 % (at most 2.5), 4.89 mV at u_store_pos/u_bank_lo/u_macro (10.52, 147.648)
+   total power          39.11 mW on the run test=workload, mode func, corner TT
+
+Against release 1.0's ``r5c_eco``: setup 4.3 ps against 7.7 at SS, hold
+1.05 against 1.15 ps at FF, port skew 44.2 against 42.8 ps at FF, worst
+slew 315.5 ps at SS against 278.6 ps at FF, wire 953,025 against 952,856
+um, power 39.11 mW both; the same cells, macros and grid.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/rbi.toml -D variant=base_eco --out
+build/signoff-release -j 8 --release`` at 1b23a52 in the project's
+checkout, on a hard-linked copy of the clone's ``base_eco`` results,
+2,705 s of wall time (13.9 GB peak), beside the clone's views:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 483 s
+   PASS  lvs          7 of 7 items passed, 563 s
+   PASS  electrical   13 of 13 items passed, 864 s
+   PASS  slack        36 of 36 items passed, 870 s
+   PASS  ir           2 of 2 items passed, 1095 s
+   PASS  gatesim      20 of 20 items passed, 1722 s
+   PASS  drc          3 of 3 items passed, 1726 s
+   PASS  clocks       16 of 16 items passed, 1965 s
+   PASS  routing      6 of 6 items passed, 2687 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles_per_body=20 bench_workload_from_ns=2.0621e+05 bench_workload_to_ns=2.1633e+05 synth_cells=1.4165e+05 die_area_um2=52412 core_area_um2=50367 cell_area_um2=24911 wire_length_um=9.5303e+05 power_mw=39.109 period_ns=0.943 setup_slack_ns=0.00431 hold_slack_ns=0.00105 timed_endpoints=88088 exceptions=9 excepted_endpoints=645 max_delays_ns=10.943
+   SIGNOFF PASS rbi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"verdict": "PASS"``, ``"release": true`` and no check
+left out. Every figure equals the sign-off run's, and the lock was
+compared and passed.
+
+Views
+~~~~~
+
+``make views FLOW_VARIANT=base_eco`` in the same ``make signoff`` (about
+13 minutes) wrote the GDS, LEF abstract, Liberty abstracts at SS, TT and
+FF, netlists, SPEF and SDC. The LEF check passed (15 stripes, 424 pins, 0
+failures) and failed on the LEF before its stripes were opened (31
+failures). The abstract check passed at each corner, all 1,208 port arcs
+within 0.002 ps of the block's own timing, and failed on the SS abstract
+against FF timing (1,183 failures). The earliest output arrival lies up
+to 30.0 / 21.5 / 17.9 ps (SS / TT / FF) below each abstract's figure.
+
+.. code-block:: text
+
+   layout     84.19 s   1470948 KB
+   lef         5.34 s    556552 KB
+   timing SS 212.91 s   2626100 KB
+   timing TT 217.04 s   2639748 KB
+   timing FF 213.01 s   2653236 KB
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 11bdfef. Its sign-off database is ``r5c_eco``: the
 routed database of run ``r5`` after the ECO stage.
 
 How the database was built
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +215,7 @@ hard-linked copy of ``r5`` made the same three swaps and wrote a routed
 database byte-identical to ``r5c_eco``'s (``cmp``).
 
 Clean checkout
---------------
+~~~~~~~~~~~~~~
 
 A clone of d4dd68f in a folder of its own ran ``make signoff`` (8 threads,
 ``nice 10``) from synthesis. It was stopped once its global routing was
@@ -112,7 +276,7 @@ every figure after it, has not been shown to come out the same from a
 clean checkout; ``r5``'s route remains the only one signed off.
 
 Sign-off
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -158,7 +322,7 @@ until this run recorded its own:
    SIGNOFF FAIL rbi (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/rbi.toml -D variant=r5c_eco --out
 build/signoff-release -j 8 --release`` at 11bdfef, after the sign-off had
@@ -188,7 +352,7 @@ figure equals the sign-off run's. The project lists no ``[[fault]]``, so
 the release bars added no fault of their own.
 
 Views
------
+~~~~~
 
 ``make views FLOW_VARIANT=r5c_eco`` (15 minutes) wrote the GDS, the LEF
 abstract, Liberty abstracts at SS, TT and FF, the netlists, SPEF and SDC

@@ -12,51 +12,53 @@ scan, placement, clock and ECO hooks.
 
 ![Placement](doc/placed.png)
 
-Placement of run `r5` on its final database after the ECO stage
-(`r5c_eco/6_final.odb`), drawn by `scripts/draw_placement.py`; filler and
-tap cells are left white. Macros are dark grey: four pairs along the north
-edge and the constants column, split by a 2.16 um gap, at the north-east
-corner. The rotation engine lies under and east of the macro row, the
-reduce lanes in the south-west, the rebuild lanes and the output in the
-south-east.
+Placement of release 1.1 on its final database after the ECO stage
+(`base_eco/6_final.odb` of the clean clone), drawn by
+`scripts/draw_placement.py`; filler and tap cells are left white. Macros are
+dark grey: four pairs along the north edge and the constants column, split
+by a 2.16 um gap, at the north-east corner. The rotation engine lies under
+and east of the macro row, the reduce lanes in the south-west, the rebuild
+lanes and the output in the south-east.
 
-**The block is signed off.** `signoff run signoff/rbi.toml` gave SIGNOFF
-PASS at `rbi` (28 checks passed, none open) on `r5c_eco`, the routed
-database of run `r5` after the ECO stage, and `signoff run --release` on
-the same database gave SIGNOFF PASS with the release bars (29 passed).
-Release 1.0 is commit 11bdfef: its RTL, constraints, flow and sign-off
-configuration built and signed off that database. runs/release.rst gives
-both runs, how the database was built and what was reused.
+**The block is signed off.** `make signoff` on a clean clone, brought to
+145601e after global routing, gave SIGNOFF PASS at `rbi` (27 checks passed, none open) on its variant
+`base_eco`, the routed database after the ECO stage, and `signoff run
+--release` on the same database gave SIGNOFF PASS with the release bars.
+Release 1.1 is commit 1b23a52: its RTL, constraints, flow and
+sign-off configuration are those that built and signed off that database,
+with the figures of that sign-off recorded. runs/release.rst gives both
+runs and how the database was built. Release 1.0 (commit 11bdfef, database
+`r5c_eco`, which reused run `r5`'s routing) is recorded there too.
 
 ## Targets and results
 
-Every figure below is from the sign-off of `r5c_eco` (`signoff run
-signoff/rbi.toml -D variant=r5c_eco --record`, figures in
+Every figure below is from the sign-off of `base_eco` in `make signoff`
+(`signoff run signoff/rbi.toml -D variant=base_eco --record`, figures in
 runs/signoff.csv) unless the last column names another source.
 
-| target | specification | release 1.0 (`r5c_eco`) | source |
+| target | specification | release 1.1 (`base_eco`) | source |
 |---|---|---|---|
 | throughput | at most 20 cycles a body | 20.00 | sign-off bench, `test=workload` |
 | bench runs | all pass | RTL 10 of 10 runs; synthesized and final netlists 20 of 20 from four starting states each | sign-off bench, gatesim |
-| equivalence | final netlist against synthesis and RTL | pass; against the RTL, 84 of 68,553 compare points rest on 64 random runs of 20,000 cycles | sign-off equiv, rtl |
+| equivalence | final netlist against synthesis and RTL | pass; against the RTL, 84 of 68,553 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
 | mutants | sign-off's bars (85% all, 70% control) | 96.7% and 95.0%; the two survivors are shown equivalent in the bench (Open) | sign-off mutants |
 | coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | sign-off coverage |
 | size bar | at most 150,000 synthesized cells | 141,650 (133,525 logic cells, buffers and ties aside) | sign-off size |
 | outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.0% | sign-off goals, placement; floorplan check |
-| core clock | 943 ps at SS | setup +7.7 ps at SS, +185.2 ps at TT, +245.2 ps at FF | sign-off slack |
-| hold | no violation at SS, TT, FF | +7.8 / +9.2 / +1.1 ps, both modes | sign-off slack |
-| port budgets | the specification's, every corner | all met; tightest `site_data` setup +23.6 ps at SS (doc/integration.rst) | sign-off timing tables |
-| clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 32.9 / 37.9 / 42.8 ps at SS / TT / FF; 45.6 ps, none over | sign-off clocks |
-| slew and load | 320 ps at SS | 0 pins over at every corner, worst 278.6 ps (FF) | sign-off electrical |
+| core clock | 943 ps at SS | setup +4.3 ps at SS, +183.3 ps at TT, +244.1 ps at FF | sign-off slack |
+| hold | no violation at SS, TT, FF | +9.3 / +10.4 / +1.05 ps, both modes | sign-off slack |
+| port budgets | the specification's, every corner | all met; tightest `site_data` setup +24.4 ps at SS (doc/integration.rst) | sign-off timing tables |
+| clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 34.1 / 39.2 / 44.2 ps at SS / TT / FF; 45.4 ps, none over | sign-off clocks |
+| slew and load | 320 ps at SS | 0 pins over at every corner, worst 315.5 ps (SS) | sign-off electrical |
 | SLVT share | at most 28% | 4.1% | ECO stage summary |
 | scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift` |
 | four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` |
-| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 2,731 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
-| routing | M1 to M7, no violation | 0 rule violations, opens or shorts; 952,856 um of wire | sign-off routing |
-| DRC, LVS | clean | pass (the deck ran on 112 of the die's 558 windows; 88,596 markers in 17 rules that stock blocks break too are not judged); LVS traced by metal, no device extraction on ASAP7 | sign-off drc, lvs |
+| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 2,727 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
+| routing | M1 to M7, no violation | 0 rule violations, opens or shorts; 953,025 um of wire | sign-off routing |
+| DRC, LVS | clean | pass (the deck ran on 112 of the die's 558 windows; 88,634 markers in 17 rules that stock blocks break too are not judged); LVS traced by metal, no device extraction on ASAP7 | sign-off drc, lvs |
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.19% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.1 mW at TT, of which the macros 26.6 mW | sign-off power |
-| memory read slack | positive | engine reads +592.7 ps setup, +98.7 ps hold; APB bank select +219.8 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
+| memory read slack | positive | engine reads +590.0 ps setup, +97.5 ps hold; APB bank select +215.6 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
 | CI time | near 20 minutes | 11 min 47 s on a clean clone of 1d20cc7 | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
@@ -65,44 +67,47 @@ runs/closure.rst.
 
 ## How the release database was built
 
-- Run `r5`: synthesis, floorplan, placement, clock tree, global and
-  detailed routing from the RTL of 4c9d637 and the flow of 00f9c07
-  (`make signoff` up to routing). Between 00f9c07 and 11bdfef, `git diff
-  -- rtl constraints flow Makefile` shows, for those stages, only comments
-  (`flow/clock_split.tcl`, the ECO part of the Makefile); the rest is the
-  ECO stage, the CI variant and the pending list.
-- ECO stage (`make eco FLOW_VARIANT=r5c`, flow of b8edcfc, equal to
-  11bdfef): three threshold-voltage swaps in place, nothing rerouted
-  (runs/eco.rst).
-- Then the rest of the `make signoff` recipe on `r5c`: final stage,
-  floorplan check, four-state run, scan shift, clock report, memory slack,
-  `signoff run ... --record` and `make views`.
-- A clean clone of d4dd68f rebuilt the same stages under `make signoff`:
-  its databases after placement, after the clock tree and after global
-  route hold the same instances, masters, places and orientations as
-  `r5`'s (runs/release.rst). Its detailed route, run afterwards at the
-  same 12 threads, did not repeat `r5`'s (55,023 against 54,915 router
-  violations after the first iteration) and was stopped in its third
-  iteration; no clean-checkout run has gone through routing and sign-off.
+- A clean clone of the repository (d4dd68f) ran `make signoff` from
+  synthesis, 2 h 46 min to global routing beside other runs. It was
+  stopped after global routing to free memory, and its first detailed
+  route was stopped too. Its databases after placement, clock tree and
+  global route hold the same instances, masters, places and orientations
+  as run `r5`'s.
+- The clone was then brought to 145601e, whose changes since d4dd68f touch
+  no stage up to global route (the CI variant, the ECO stage, the pending
+  list and records), and `make signoff` ran again: global route up to
+  date, detailed route at 12 threads (1 h 49 min, 0 violations), ECO stage
+  (one hold swap), final stage, floorplan check, four-state run, scan
+  shift, clock report, memory slack, sign-off with `--record` and `make
+  views`, in 3 h 20 min.
+- `signoff run --release` then ran on a hard-linked copy of that database
+  in the project's checkout at the release commit, where the lock is
+  compared (the clone's folder has none beside it, so its own run gave
+  `lock` N/A).
 
 ## Open
 
-- No clean-checkout `make signoff` has run to the end (see above), and the
-  detailed route did not repeat exactly from the clean clone, for a cause
-  not yet found. The figures of record are those of `r5c_eco`.
+- Margins that are thin in the `base_eco` sign-off: hold at FF +1.05 ps,
+  setup at SS +4.3 ps, port skew 44.2 ps at FF against 47.15 ps, worst
+  slew 315.5 ps at SS against 320 ps. A top that sees its own hold 4 to 6
+  ps worse than a block alone would need that margin inside the block; the
+  ECO stage aims at 1 ps of hold.
+- Run `r5`'s detailed route and the clean clone's differ, from databases
+  that list the same placement and tree: the clone's route gave 54,915 and
+  10,158 router violations after its first two iterations, both times it
+  ran, and `r5`'s 55,023 and 10,082. The cause (an input that the instance
+  listing does not cover, such as the route guides) is not found.
 - Mutants that survive: `u_const.type_enable` stuck at 1 (extra reads after
   the data is taken) and the reset value of `u_regs.rsp_valid` (masked by
   the crossing's hold in reset). Both are shown equivalent in the bench's
   comments; sign-off lists them as survivors.
-- Size: 141,650 synthesized cells (`r5c_eco` sign-off) against the plan's
-  57,000; `SITE_LANES` stays 2 (doc/plan.rst, RTL freeze).
-- Repeated RTL that an RTL change would share: the two SRAM wrappers'
-  clock-gate instance (seven lines), the engine's and the series' Booth-row
-  instances, and other pairs that `duplicates` lists. None was changed
-  after the release database was synthesized.
-- Margins that are thin in the `r5c_eco` sign-off: hold at FF +1.1 ps,
-  setup at SS +7.7 ps, port skew 42.8 ps at FF against 47.15 ps. A top that sees its own hold 4 to
-  6 ps worse than a block alone would need that margin inside the block.
+- Size: 141,650 synthesized cells against the plan's 57,000; `SITE_LANES`
+  stays 2 (doc/plan.rst, RTL freeze).
+- Repeated RTL: the engine's and the series' Booth functions, the two SRAM
+  wrappers and the two macro models are not shared. Sharing the engine's
+  functions changes the mapped netlist (runs/synthesis.rst, section Shared
+  Booth functions), so each of these waits for the next full run, and the
+  release keeps the RTL its database was built from.
 - A buffered ECO (hold or slew buffers) has not been routed to the end;
   the stage used for the release only swaps cells.
 - The timing views of the macros are typical only, so every path through
@@ -114,8 +119,8 @@ does not apply.
 ## Hand-off views
 
 `make signoff` ends with `make views` on the signed-off variant. On an
-existing routed and finished variant, `make views FLOW_VARIANT=r5c_eco`
-writes into build/views/r5c_eco/: the GDS with fill, a LEF abstract with
+existing routed and finished variant, `make views FLOW_VARIANT=base_eco`
+writes into build/views/base_eco/: the GDS with fill, a LEF abstract with
 M7 open over the 15 reserved stripes, Liberty timing abstracts of mode
 `func` at SS, TT and FF (one corner a session, from an SDC without
 `set_driving_cell`), the final netlist with and without physical cells,
