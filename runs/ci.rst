@@ -266,3 +266,10 @@ Global placement's step took 1:58 (``global_placement`` 56 s).
 ``.ci/run`` with an empty ``HOME`` on a clean clone of 1d20cc7 (release
 records) passed in 11 minutes 47 seconds of wall time (34 minutes of user
 time), beside the clean clone's detailed route (12 threads, ``nice 10``).
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 6796dd0 (release
+1.1 records) passed in 10 minutes 46 seconds of wall time (35 minutes of
+user time), with nothing else running: model tests (12 passed), lock
+(not applicable in that folder), design, bench, coverage and mutants, the
+four-state run, the flow check, ``signoff run --early`` (PARTIAL, 4
+passed), the floorplan check and the scan shift through 8 chains.

@@ -21,9 +21,11 @@ and east of the macro row, the reduce lanes in the south-west, the rebuild
 lanes and the output in the south-east.
 
 **The block is signed off.** `make signoff` on a clean clone, brought to
-145601e after global routing, gave SIGNOFF PASS at `rbi` (27 checks passed, none open) on its variant
-`base_eco`, the routed database after the ECO stage, and `signoff run
---release` on the same database gave SIGNOFF PASS with the release bars.
+145601e after global routing, gave SIGNOFF PASS at `rbi` (27 checks
+passed, none open; `lock` not applicable in the clone's folder) on its
+variant `base_eco`, the routed database after the ECO stage, and `signoff
+run --release` on the same database in the project's checkout gave
+SIGNOFF PASS with the release bars (29 passed, the lock compared).
 Release 1.1 is commit 1b23a52: its RTL, constraints, flow and
 sign-off configuration are those that built and signed off that database,
 with the figures of that sign-off recorded. runs/release.rst gives both
@@ -59,7 +61,7 @@ runs/signoff.csv) unless the last column names another source.
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.19% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.1 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +590.0 ps setup, +97.5 ps hold; APB bank select +215.6 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 11 min 47 s on a clean clone of 1d20cc7 | runs/ci.rst |
+| CI time | near 20 minutes | 10 min 46 s on a clean clone of 6796dd0 | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
@@ -105,8 +107,8 @@ runs/closure.rst.
   stays 2 (doc/plan.rst, RTL freeze).
 - Repeated RTL: the engine's and the series' Booth functions, the two SRAM
   wrappers and the two macro models are not shared. Sharing the engine's
-  functions changes the mapped netlist (runs/synthesis.rst, section Shared
-  Booth functions), so each of these waits for the next full run, and the
+  functions changes the mapped netlist (run record Synthesis rework,
+  section Shared Booth functions), so each of these waits for the next full run, and the
   release keeps the RTL its database was built from.
 - A buffered ECO (hold or slew buffers) has not been routed to the end;
   the stage used for the release only swaps cells.
@@ -161,8 +163,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 1d20cc7
-with an empty HOME in 11 minutes 47 seconds.
+installs what it needs and calls it; it passed on a clean clone of 6796dd0
+(release 1.1 records) with an empty HOME in 10 minutes 46 seconds.
 
 Other targets:
 
