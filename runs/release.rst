@@ -83,15 +83,15 @@ Sign-off in ``make signoff``
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        36 of 36 items passed, 972 s
    PASS  clocks       16 of 16 items passed, 1970 s
    PASS  routing      6 of 6 items passed, 2459 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rbi: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone's folder has no lock beside it, so that run compared none; the
-release run, in the project's own checkout, did.
+``lock`` was not applicable there: the clone's folder has no lock folder
+beside it, so that run compared none (the line is left out above). The
+release run, in the project's own checkout, compared it.
 
 Items that bound the design (from the run's report):
 

@@ -108,8 +108,8 @@ runs/closure.rst.
 - Repeated RTL: the engine's and the series' Booth functions, the two SRAM
   wrappers and the two macro models are not shared. Sharing the engine's
   functions changes the mapped netlist (run record Synthesis rework,
-  section Shared Booth functions), so each of these waits for the next full run, and the
-  release keeps the RTL its database was built from.
+  section Shared Booth functions), so each of these waits for the next
+  full run, and the release keeps the RTL its database was built from.
 - A buffered ECO (hold or slew buffers) has not been routed to the end;
   the stage used for the release only swaps cells.
 - The timing views of the macros are typical only, so every path through
