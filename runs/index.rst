@@ -210,6 +210,19 @@ standard cells after synthesis, macros apart.
      - pass (drc, lvs, routing)
      - 141,650 synthesized / 24,911 placed
      - :doc:`release`
+   * - eight synthesis variants of 145601e, each in a build folder of its
+       own (Booth functions shared through the package, and a
+       comment-only edit of the engine)
+     - 145601e with the variant's edit (not committed)
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - series only: netlist identical to ``base``; each engine edit:
+       141,660 instance lines against 141,648
+     - :doc:`synthesis`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once

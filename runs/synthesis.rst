@@ -112,17 +112,23 @@ with ``make synth`` in a build folder of its own, and its
      - identical
    * - the engine calls the shared digit function, or the shared row
        function, or both
-     - different: 141,660 cell instances against 141,648, cell mix
-       changed (for example ``OAI22x1`` 2,140 against 2,286)
+     - different: 141,660 instance lines against 141,648 (counted in
+       ``1_2_yosys.v``; sign-off counts the base netlist as 141,650
+       cells), cell mix changed (for example ``OAI22x1`` 2,140 against
+       2,286)
+   * - the engine calls the shared digit function with comment lines
+       added so that its later lines keep their numbers, or with the
+       digit function copied into its own file
+     - the same different netlist as the row above
    * - the engine unchanged but for one comment line at the top of its file
      - the same different netlist as the row above
 
 For the comment-only variant, ``1_1_yosys_canonicalize.rtlil`` equals the
 clean run's once the engine's line numbers are taken out of names and
 attributes, so the mapped netlist depends on those line numbers: each
-edit tried that moved the engine's lines gave another netlist (no
-equivalence check was run on these). Sharing the engine's functions therefore needs a new
-run through routing, and was left for the next one: the release keeps the
+edit tried to the engine's file gave another netlist (no equivalence
+check was run on these). Sharing the engine's functions therefore needs a
+new run through routing, and was left for the next one: the release keeps the
 RTL that its database was built from. The SRAM wrappers and the two macro
 models were not merged either. One wrapper for both macros is an RTL
 change as well, and would rename each macro instance (``u_macro`` inside a

@@ -18,7 +18,9 @@ Placement of release 1.1 on its final database after the ECO stage
 dark grey: four pairs along the north edge and the constants column, split
 by a 2.16 um gap, at the north-east corner. The rotation engine lies under
 and east of the macro row, the reduce lanes in the south-west, the rebuild
-lanes and the output in the south-east.
+lanes and the output in the south-east. The drawing of `base_eco` is
+byte-identical to the one of `r5c_eco` committed with release 1.0, since
+the two share their placement and differ by swaps in place.
 
 **The block is signed off.** `make signoff` on a clean clone, brought to
 145601e after global routing, gave SIGNOFF PASS at `rbi` (27 checks
@@ -35,7 +37,7 @@ runs and how the database was built. Release 1.0 (commit 11bdfef, database
 ## Targets and results
 
 Every figure below is from the sign-off of `base_eco` in `make signoff`
-(`signoff run signoff/rbi.toml -D variant=base_eco --record`, figures in
+at 145601e, recorded in 1b23a52 (`signoff run signoff/rbi.toml -D variant=base_eco --record`, figures in
 runs/signoff.csv) unless the last column names another source.
 
 | target | specification | release 1.1 (`base_eco`) | source |
@@ -106,7 +108,8 @@ runs/closure.rst.
 - Size: 141,650 synthesized cells against the plan's 57,000; `SITE_LANES`
   stays 2 (doc/plan.rst, RTL freeze).
 - Repeated RTL: the engine's and the series' Booth functions, the two SRAM
-  wrappers and the two macro models are not shared. Sharing the engine's
+  wrappers, the two macro models and other pairs that `duplicates` lists
+  are not shared. Sharing the engine's
   functions changes the mapped netlist (run record Synthesis rework,
   section Shared Booth functions), so each of these waits for the next
   full run, and the release keeps the RTL its database was built from.
