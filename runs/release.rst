@@ -109,8 +109,10 @@ Items that bound the design (from the run's report):
 Against release 1.0's ``r5c_eco``: setup 4.3 ps against 7.7 at SS, hold
 1.05 against 1.15 ps at FF, port skew 44.2 against 42.8 ps at FF, worst
 slew at SS 315.5 ps (``u_rotate/_40418_/A``) against 265.8 ps (over all
-corners, 315.5 against ``r5c_eco``'s 278.6 ps at FF), wire 953,025 against 952,856
-um, power 39.11 mW both; the same cells, macros and grid.
+corners, 315.5 against ``r5c_eco``'s 278.6 ps at FF), wire 953,025
+against 952,856 um, power 39.11 mW both. The instances, places, macros and
+grid are the same; the ECO stages differ (one flavour swap here, three in
+``r5c_eco``).
 
 Release run
 ~~~~~~~~~~~
