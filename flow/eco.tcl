@@ -1,12 +1,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # SETTINGS
-# Slack margins are in ps, the library's unit. The ECO times the same
-# extraction as sign-off, so its margins stay small. The setup margin is
-# the repair's target; a swap for hold or slew needs only positive slack.
+# Slack targets are in ps, the library's unit. The ECO times the same
+# extraction as sign-off (the release 1.1 database: 4.3 and 1.1 ps here,
+# 4.31 and 1.05 ps in sign-off), so the targets guard against the route,
+# not against the timer. Three detailed routes of one placement read,
+# before this stage, setup -0.8, +4.3 and +7.7 ps at the slow corner and
+# hold -2.1, -2.6 and -2.4 ps at the fast one (run record Route spread).
+# The setup target of 8 ps lies above the best of them, so that every
+# route is brought to the same floor and the stage's setup swaps run on
+# each; the hold target of 1 ps is twice the routes' spread in hold.
 set source_dir $::env(ECO_SOURCE_DIR)
 set route_threads [expr {[env_var_exists_and_non_empty ECO_ROUTE_THREADS] ? $::env(ECO_ROUTE_THREADS) : 4}]
-set setup_margin 2
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 8}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 1}]
 # Buffers are off unless asked for, because no routing of their nets has
 # yet finished on r4.
@@ -92,7 +98,7 @@ proc report_on_spef {stage} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     foreach {check min_max} {setup max hold min} {
-      dict set figures $corner $check wns [expr {min(0.0, [sta::worst_slack_scene $scene $min_max]) * 1e12}]
+      dict set figures $corner $check worst [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
       dict set figures $corner $check tns [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]
     }
   }
@@ -204,58 +210,126 @@ proc input_hold_slack {inst} {
   return $worst
 }
 
-# SETUP BY SWAPS
-# Only the swap move is allowed, so no cell changes its footprint.
-log_cmd repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
-  -skip_last_gasp -verbose
-
-# HOLD BY SWAPS
-# Each cell on a failing hold path is made one flavour slower at a time,
-# and the swap is kept only where the cell's own setup slack stays positive
-# and the block's worst setup slack gets no worse. Path objects do not
-# survive a swap, so the endpoints and their cells are listed first.
-set hold_paths {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
-                    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
-  set cells {}
-  foreach inst [data_cells $path_end] {
-    lappend cells [get_full_name $inst]
-  }
-  lappend hold_paths [get_full_name [$path_end pin]] $cells
+proc hold_wns {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
-set hold_swaps 0
-set hold_tried 0
-foreach {end_name cell_names} $hold_paths {
+
+# Endpoints under a slack target with the cells of their worst path, listed
+# before any swap, since path objects do not survive one
+proc failing_paths {min_max margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $min_max -slack_max $margin \
+                      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach inst [data_cells $path_end] {
+      lappend cells [get_full_name $inst]
+    }
+    lappend paths [get_full_name [$path_end pin]] $cells
+  }
+  return $paths
+}
+
+# SETUP BY SWAPS
+# repair_timing's swap move is not used here. On the base route it took a
+# hold buffer HB4xp67 to a BUFx4, another footprint, and it destroyed the
+# wires of every net at each cell that it changed, which stopped the stage
+# with FLW-0907. Each cell on a path under the setup target is instead made
+# one flavour faster at a time, by its twin on the same layout (replace_cell
+# leaves the wires as routed), and the swap is kept only where the endpoint
+# gains, no hold slack at the cell falls below the hold target (or below
+# where it was), and the SLVT share stays within its limit.
+set setup_paths [failing_paths max $setup_margin]
+set setup_swaps 0
+set setup_tried 0
+lassign [flavour_counts $block] cells slvt
+foreach {end_name cell_names} $setup_paths {
   set end_pin [get_pins $end_name]
-  if {[get_property $end_pin slack_min] >= $hold_margin} continue
+  if {[get_property $end_pin slack_max] >= $setup_margin} continue
   set candidates {}
   foreach name $cell_names {
-    lappend candidates [list $name [output_slack [get_cells $name] max]]
+    lappend candidates [list $name [output_slack [get_cells $name] min]]
   }
   foreach entry [lsort -real -decreasing -index 1 $candidates] {
     set inst [get_cells [lindex $entry 0]]
-    while {[get_property $end_pin slack_min] < $hold_margin} {
-      set cell [twin $inst 1]
+    while {[get_property $end_pin slack_max] < $setup_margin} {
+      set cell [twin $inst -1]
       if {$cell eq ""} break
+      set to_slvt [string match *_ASAP7_75t_SL [get_name $cell]]
+      if {$to_slvt && $slvt + 1 > $slvt_limit * $cells} break
       set original [lindex [get_lib_cells -quiet */[get_property $inst ref_name]] 0]
-      set wns_before [setup_wns]
-      set hold_before [get_property $end_pin slack_min]
+      set setup_before [get_property $end_pin slack_max]
+      set wns_before [hold_wns]
+      set outputs_before [output_slack $inst min]
       set inputs_before [input_hold_slack $inst]
-      incr hold_tried
+      incr setup_tried
       replace_cell $inst $cell
-      if {[output_slack $inst max] < 0 || [setup_wns] < min($wns_before, 0)
-          || [get_property $end_pin slack_min] <= $hold_before
+      if {[get_property $end_pin slack_max] <= $setup_before
+          || [hold_wns] < min($wns_before, $hold_margin)
+          || [output_slack $inst min] < min($outputs_before, $hold_margin)
           || [input_hold_slack $inst] < min($inputs_before, $hold_margin)} {
         replace_cell $inst $original
         break
       }
-      incr hold_swaps
+      incr setup_swaps
+      incr slvt $to_slvt
     }
-    if {[get_property $end_pin slack_min] >= $hold_margin} break
+    if {[get_property $end_pin slack_max] >= $setup_margin} break
   }
 }
-utl::info FLW 902 "ECO: $hold_swaps hold swaps kept of $hold_tried tried on [expr {[llength $hold_paths] / 2}] endpoints."
+utl::info FLW 909 "ECO: $setup_swaps setup swaps kept of $setup_tried tried on [expr {[llength $setup_paths] / 2}] endpoints."
+
+# HOLD BY SWAPS
+# Each cell on a path under the hold target is made one flavour slower at a
+# time, and the swap is kept only where the endpoint gains, the block's
+# worst setup slack stays at the floor given (or where it was, if lower),
+# and the cell's own setup and input hold slack hold. The first pass keeps
+# setup at its target; only if hold still fails does a second pass let the
+# swaps spend setup slack down to zero, since a hold miss fails and a thin
+# setup margin does not.
+set hold_swaps 0
+set hold_tried 0
+set hold_endpoints 0
+proc hold_swap_pass {setup_floor} {
+  global hold_margin hold_swaps hold_tried hold_endpoints
+  set hold_paths [failing_paths min $hold_margin]
+  incr hold_endpoints [expr {[llength $hold_paths] / 2}]
+  foreach {end_name cell_names} $hold_paths {
+    set end_pin [get_pins $end_name]
+    if {[get_property $end_pin slack_min] >= $hold_margin} continue
+    set candidates {}
+    foreach name $cell_names {
+      lappend candidates [list $name [output_slack [get_cells $name] max]]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+      set inst [get_cells [lindex $entry 0]]
+      while {[get_property $end_pin slack_min] < $hold_margin} {
+        set cell [twin $inst 1]
+        if {$cell eq ""} break
+        set original [lindex [get_lib_cells -quiet */[get_property $inst ref_name]] 0]
+        set wns_before [setup_wns]
+        set outputs_before [output_slack $inst max]
+        set hold_before [get_property $end_pin slack_min]
+        set inputs_before [input_hold_slack $inst]
+        incr hold_tried
+        replace_cell $inst $cell
+        if {[output_slack $inst max] < min($outputs_before, $setup_floor)
+            || [setup_wns] < min($wns_before, $setup_floor)
+            || [get_property $end_pin slack_min] <= $hold_before
+            || [input_hold_slack $inst] < min($inputs_before, $hold_margin)} {
+          replace_cell $inst $original
+          break
+        }
+        incr hold_swaps
+      }
+      if {[get_property $end_pin slack_min] >= $hold_margin} break
+    }
+  }
+}
+hold_swap_pass $setup_margin
+if {[hold_wns] < 0} {
+  hold_swap_pass 0
+}
+utl::info FLW 902 "ECO: $hold_swaps hold swaps kept of $hold_tried tried on $hold_endpoints endpoints."
 
 # SLEW BY SWAPS
 # The driver of each net with a slew miss is made one flavour faster while
@@ -553,6 +627,10 @@ if {$netlist_changed} {
 dict for {name print} [wire_prints $block $touched] {
   if {![dict exists $loaded_prints $name] || [dict get $loaded_prints $name] ne $print} {
     incr others_changed
+    if {$others_changed <= 20} {
+      set was [expr {[dict exists $loaded_prints $name] ? [dict get $loaded_prints $name] : "absent"}]
+      puts "ECO wire changed $name: $was -> $print entries"
+    }
   }
 }
 if {$others_changed > 0 && !$netlist_changed} {
@@ -575,20 +653,30 @@ foreach line [split [read $status] "\n"] {
 }
 close $status
 puts "ECO summary"
-puts [format "  swaps %d (hold %d, slew %d, rest setup), cells added %d, moved or resized %d, removed %d" \
-  $swapped $hold_swaps $slew_swaps $added $resized $removed]
+puts [format "  swaps %d (setup %d, hold %d, slew %d), cells added %d, moved or resized %d, removed %d" \
+  $swapped $setup_swaps $hold_swaps $slew_swaps $added $resized $removed]
 puts [format "  nets rerouted %d, other nets whose wires changed %d, router violations %d" \
   $rerouted $others_changed $route_violations]
 puts [format "  detailed route %d s, stage %d s, peak memory %.1f GB" \
   $route_seconds [expr {[clock seconds] - $started}] [expr {$peak / 1048576.0}]]
-puts [format "  %-6s %-5s %10s %10s %10s %10s" corner check "WNS before" "TNS before" "WNS after" "TNS after"]
+puts [format "  %-6s %-5s %12s %10s %12s %10s" corner check "worst before" "TNS before" "worst after" "TNS after"]
 foreach corner $::env(CORNERS) {
   foreach check {setup hold} {
-    puts [format "  %-6s %-5s %10.1f %10.1f %10.1f %10.1f" $corner $check \
-      [dict get $before $corner $check wns] [dict get $before $corner $check tns] \
-      [dict get $after $corner $check wns] [dict get $after $corner $check tns]]
+    puts [format "  %-6s %-5s %12.1f %10.1f %12.1f %10.1f" $corner $check \
+      [dict get $before $corner $check worst] [dict get $before $corner $check tns] \
+      [dict get $after $corner $check worst] [dict get $after $corner $check tns]]
   }
 }
 puts [format "  slew violations %d -> %d, capacitance violations %d -> %d, SLVT share %.1f%% -> %.1f%%" \
   [dict get $before slew] [dict get $after slew] [dict get $before capacitance] [dict get $after capacitance] \
   [expr {100 * [dict get $before slvt]}] [expr {100 * [dict get $after slvt]}]]
+
+# The stage fails unless setup and hold are met at every corner, so that a
+# route which it cannot close stops here rather than at sign-off.
+foreach corner $::env(CORNERS) {
+  foreach check {setup hold} {
+    if {[dict get $after $corner $check worst] < 0} {
+      utl::error FLW 908 "ECO: $check slack at the $corner corner is still negative ([format %.1f [dict get $after $corner $check worst]] ps)."
+    }
+  }
+}
