@@ -8,15 +8,20 @@ this order:
 
 - It reads ``5_route.odb``, extracts it with the platform's OpenRCX rules,
   reads the SPEF for both corners and reports the figures before any change.
-- Setup is repaired by threshold-voltage swaps alone
-  (``repair_timing -setup -sequence vt_swap``, with pin swaps, cloning,
-  buffering, buffer removal, sizing down and the last gasp turned off),
-  towards a margin of 2 ps.
+- Setup is repaired by the stage's own swaps: each cell on a path under
+  the setup target (8 ps since c5d8f7f, 2 ps before) is made one flavour
+  faster at a time (R to L to SL), by its twin on the same layout, the cell
+  with the most hold slack first. A swap is kept only when the endpoint's
+  setup slack improves, no hold slack at the cell falls below the hold
+  target (or below where it was) and the SLVT share stays under 28%.
+  Until c5d8f7f this was ``repair_timing -setup -sequence vt_swap``; see
+  the section on the FLW-0907 stop below.
 - Hold misses are repaired by swapping cells on the failing data path to
   the next slower flavour (SL to L to R), the cell with the most setup
-  slack first. A swap is kept only when the endpoint's hold slack improves,
-  the cell's own setup slack stays positive and the block's worst setup
-  slack gets no worse.
+  slack first. A swap is kept only when the endpoint's hold slack improves
+  and the block's worst setup slack stays at the setup target (or where
+  it was, if lower). Only if hold still fails after that pass does a
+  second pass let swaps spend setup slack down to zero.
 - Each net with slew misses gets its driver swapped to the next faster
   flavour while the SLVT share stays under 28% and the driver's hold slack
   stays within the margin.
@@ -31,6 +36,13 @@ this order:
 - It writes the database and the SDC, extracts again and prints the
   figures after the change, the swaps, the buffers, the rerouted nets, the
   router's markers, the time and the peak memory.
+- It stops with an error if the wires of any net that it did not send to
+  the router changed (FLW-0907, naming up to 20 of them), or if setup or
+  hold is still negative at either corner afterwards (FLW-0908).
+
+The procedures and steps that the stages share are in flow/eco_start.tcl
+(loading, timing before, snapshot, swaps) and flow/eco_end.tcl (changes,
+routing of the changed nets, wire check, writing, timing after).
 
 Why the r4 trial routed the whole block
 ---------------------------------------
@@ -302,3 +314,65 @@ comparison of wire lengths had compared pointer names, since
 On ``r5`` the new stage (variant ``r5c_eco``, 593 s, 9.1 GB) made the same
 three swaps with the same slacks, changed no wire, and wrote a database of
 300 MB, as routed (``r5b_eco``'s was 390 MB).
+
+The FLW-0907 stop on another machine
+------------------------------------
+
+``make signoff`` from a clean clone of 03635b5 on another machine of this
+project's kind stopped in the ECO stage (run table; run record Route
+spread for its route):
+
+.. code-block:: text
+
+   ECO swap u_pos_out/place38938 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL
+   ECO swap u_store_mom/enable_high$_SDFF_PP0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   ECO swap place34235 BUFx4_ASAP7_75t_SL -> BUFx4_ASAP7_75t_L
+   [INFO FLW-0901] ECO: 3 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+   [ERROR FLW-0907] ECO: the wires of 2 nets changed although no net was rerouted.
+
+The first swap came from ``repair_timing -setup`` (setup -0.842 to
++4.485 ps), the other two from the hold loop. No earlier release needed a
+setup swap after routing, so that path had not run since the wire check
+was added.
+
+Reproduced here on the clean clone's route (variant ``t_setup10``, the
+stage of 145601e with a setup target of 10 ps so that the repair had to
+act): ``repair_timing`` reported three threshold-voltage moves and the
+wire check failed:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   ECO swap u_rotate/_34487_ OA222x2_ASAP7_75t_R -> OA222x2_ASAP7_75t_SL
+   ECO swap u_rotate/_34695_ OA222x2_ASAP7_75t_R -> OA222x2_ASAP7_75t_SL
+   ECO swap u_store_mom/enable_high$_SDFF_PP0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   [INFO FLW-0901] ECO: 3 flavour swaps, 0 cells added, 1 moved or resized, 0 removed, 2 nets to reroute.
+   ECO wire changed u_rotate/net28351: 1331 -> none entries
+   ...
+   [ERROR FLW-0907] ECO: the wires of 11 nets changed although no net was rerouted.
+
+A session that stopped right after ``repair_timing`` (the stage's loading,
+then the repair, then a comparison of every cell and every net's wires)
+showed two causes:
+
+- The move is not confined to twins on one layout: it took the hold
+  buffer ``hold45773`` from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL,
+  another cell with another footprint (the "1 moved or resized").
+- Every net at each of the three cells it changed lost its wires (13 nets,
+  each from its routed entry count to none: the 11 above, plus
+  ``site_data[91]`` and ``net45769`` at the hold buffer). The hold loop's
+  ``replace_cell``, which swaps masters the same way, had left the wires
+  alone in every run. So ``repair_timing``, run as the stage runs it (with
+  the global router's incremental session open), took the wires of the
+  nets at each cell that it changed, and the stage's check was right to
+  stop. Whether the resizer or the router's session destroys them was not
+  separated.
+
+The fix is at the cause: the stage no longer calls ``repair_timing`` for
+setup, but swaps twins itself with ``replace_cell`` (section above). The
+wire check stays, and now fails whenever a net that the stage did not send
+to the router changes, rerouting or not; ``t_setup10`` is the run where it
+was seen to fail on a database whose wires had really changed. With the
+fix (variants ``t_fix_base`` and ``t_fix_r5``, run record Route spread)
+the setup swaps ran to the end on both routes with no wire changed.
+
