@@ -11,7 +11,7 @@ rbi,hold_slack_ns,0.00105
 rbi,max_delays_ns,10.943
 rbi,period_ns,0.943
 rbi,power_mw,39.1091
-rbi,setup_slack_ns,0.00431
+rbi,setup_slack_ns,0.011893
 rbi,synth_cells,141650
 rbi,timed_endpoints,88088
 rbi,wire_length_um,953025

@@ -22,22 +22,17 @@ lanes and the output in the south-east. The drawing of `base_eco` is
 byte-identical to the one of `r5c_eco` committed with release 1.0, since
 the two share their placement and differ by swaps in place.
 
-**Release 1.1 is signed off; a rebuild from a clean checkout is not yet
-shown to sign off.** `make signoff` on a clean clone, brought to 145601e
-after global routing, gave SIGNOFF PASS at `rbi` (27 checks passed, none
-open; `lock` not applicable in the clone's folder) on its variant
-`base_eco`, the routed database after the ECO stage, and `signoff run
---release` on the same database in the project's checkout gave SIGNOFF
-PASS with the release bars (29 passed, the lock compared). Release 1.1 is
-commit 1b23a52: its RTL, constraints, flow and sign-off configuration are
-those that built and signed off that database, with the figures of that
-sign-off recorded. runs/release.rst gives both runs and how the database
-was built. Release 1.0 (commit 11bdfef, database `r5c_eco`, which reused
-run `r5`'s routing) is recorded there too. On another machine, `make
-signoff` from a clean clone of 03635b5 stopped in the ECO stage (FLW-0907,
-the wires of two nets changed after a setup swap); the stage now swaps
-only between twins on one layout, and a new clean-checkout run is under
-way (Open).
+**The block is signed off, and a clean checkout signs off.** Release 1.2:
+`make signoff` on a clean clone, in a folder with the lock beside it,
+brought to c5d8f7f after detailed routing, gave SIGNOFF PASS at `rbi` (28
+checks passed, the lock compared, none open) on its variant `base_eco`,
+the routed database after the ECO stage. Its figures are recorded in the
+release commit (runs/release.rst, Release 1.2). Release 1.1 (commit
+1b23a52) and 1.0 (11bdfef) are recorded there too. On another machine,
+`make signoff` from a clean clone of 03635b5 had stopped in the ECO stage
+(FLW-0907, the wires of two nets changed after a setup swap); the stage
+now swaps only between twins on one layout (run record ECO stage on the
+routed database, section The FLW-0907 stop).
 
 ## Targets and results
 
