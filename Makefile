@@ -142,9 +142,12 @@ VIEWS_THREADS := 4
 VIEWS_TIME = /usr/bin/time -a -o $(VIEWS_DIR)/logs/cost.txt -f "$(1)\t%e s\t%M KB"
 VIEWS_RUN = $(ORFS_AT)$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) LOG_DIR=$(VIEWS_DIR)/logs run
 TECH_LEF := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
-# Named through a variable, because make -n runs any line that names
-# $(MAKE) itself, and this one would start a sign-off.
+# Named through variables, because make -n runs any line that names
+# $(MAKE) itself, and the sign-off lines would start a sign-off.
 VIEWS_AFTER_SIGNOFF = $(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
+VIEWS_OF_HOLD = $(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNED_HOLD)
+HOLD_STAGE = $(MAKE) --no-print-directory eco-hold FLOW_VARIANT=$(ECO_VARIANT)
+HOLD_MEMORY_SLACK = $(MAKE) --no-print-directory memory-slack FLOW_VARIANT=$(SIGNED_HOLD)
 
 views: setup
 	test -f $(RESULTS)/6_final.odb
@@ -181,7 +184,16 @@ signoff: setup
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
 	$(MAKE) memory-slack FLOW_VARIANT=$(ECO_VARIANT)
-	signoff run signoff/rbi.toml -D variant=$(ECO_VARIANT) --out build/signoff -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_AFTER_SIGNOFF) && exit $$verdict
+	signoff run signoff/rbi.toml -D variant=$(ECO_VARIANT) --out build/signoff -j $(NUM_CORES) --record > build/signoff.log 2>&1 & judge=$$!; \
+	$(HOLD_STAGE) && $(ORFS) FLOW_VARIANT=$(SIGNED_HOLD) finish; built=$$?; \
+	wait $$judge; verdict=$$?; cat build/signoff.log; \
+	if [ $$built = 0 ]; then \
+	  $(HOLD_MEMORY_SLACK); \
+	  signoff run signoff/rbi_hold.toml -D variant=$(SIGNED_HOLD) -D start=$(ECO_VARIANT) --out build/signoff-hold -j $(NUM_CORES) --record; verdict_hold=$$?; \
+	else verdict_hold=1; fi; \
+	$(VIEWS_AFTER_SIGNOFF); views=$$?; \
+	if [ $$built = 0 ]; then $(VIEWS_OF_HOLD); views_hold=$$?; else views_hold=1; fi; \
+	exit $$(( verdict || built || verdict_hold || views || views_hold ))
 
 # ECO
 # make eco FLOW_VARIANT=V repairs the routed database of V into variant
@@ -198,15 +210,33 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
 # its router, pinned so that it repeats exactly.
 ECO_THREADS ?= 4
 
-.PHONY: eco
-eco: setup
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(WORK_HOME)/objects/asap7/rbi/$(ECO_VARIANT)/5_4_eco_*.spef
-	cp -p $(filter-out $(RESULTS)/5_route.% $(RESULTS)/6_%,$(wildcard $(RESULTS)/*)) $(ECO_RESULTS)/
-	cd $(ECO_RESULTS) && for file in clock_period.txt $$(ls | LC_ALL=C sort | grep -vx clock_period.txt); do touch $$file; sleep 0.01; done
-	ECO_SOURCE_DIR=$(RESULTS) $(ORFS_AT)$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	ECO_SOURCE_DIR=$(RESULTS) ECO_ROUTE_THREADS=$(ECO_THREADS) $(ORFS_AT)$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# make eco-hold FLOW_VARIANT=V_eco runs the hold margin ECO
+# (flow/eco_hold.tcl) on the signed-off routed database of V_eco and writes
+# variant V_eco_hold; make orfs-finish FLOW_VARIANT=V_eco_hold then runs
+# the final stage on it.
+HOLD_VARIANT := $(FLOW_VARIANT)_hold
+# make signoff runs it on the variant that it signs off first
+SIGNED_HOLD = $(ECO_VARIANT)_hold
+
+# Both stages copy the earlier results of FLOW_VARIANT into their own
+# variant, extract its routed database in a run of their own and then run
+# their script on it.
+STAGE_RESULTS = $(WORK_HOME)/results/asap7/rbi/$(STAGE_VARIANT)
+.PHONY: eco eco-hold
+eco: STAGE_VARIANT = $(ECO_VARIANT)
+eco: STAGE_SCRIPT = $(ROOT)/flow/eco.tcl
+eco: STAGE_LOG = 5_4_eco
+eco-hold: STAGE_VARIANT = $(HOLD_VARIANT)
+eco-hold: STAGE_SCRIPT = $(ROOT)/flow/eco_hold.tcl
+eco-hold: STAGE_LOG = 5_5_eco_hold
+eco eco-hold: setup
+	rm -rf $(STAGE_RESULTS)
+	mkdir -p $(STAGE_RESULTS)
+	rm -f $(WORK_HOME)/objects/asap7/rbi/$(STAGE_VARIANT)/5_4_eco_*.spef
+	cp -p $(filter-out $(RESULTS)/5_route.% $(RESULTS)/6_%,$(wildcard $(RESULTS)/*)) $(STAGE_RESULTS)/
+	cd $(STAGE_RESULTS) && for file in clock_period.txt $$(ls | LC_ALL=C sort | grep -vx clock_period.txt); do touch $$file; sleep 0.01; done
+	ECO_SOURCE_DIR=$(RESULTS) $(ORFS_AT)$(ECO_THREADS) FLOW_VARIANT=$(STAGE_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_SOURCE_DIR=$(RESULTS) ECO_ROUTE_THREADS=$(ECO_THREADS) $(ORFS_AT)$(ECO_THREADS) FLOW_VARIANT=$(STAGE_VARIANT) run RUN_SCRIPT=$(STAGE_SCRIPT) RUN_LOG_NAME_STEM=$(STAGE_LOG)
 
 clean-flow:
 	rm -rf $(WORK_HOME)

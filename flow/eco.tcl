@@ -123,14 +123,7 @@ set hold_failing [expr {[sta::worst_slack_cmd min] * 1e12 < $hold_margin && $buf
 set slew_buffering [expr {[dict size $slew_nets] > 0 && [dict size $slew_nets] <= $slew_buffer_limit}]
 set netlist_changed [expr {$hold_failing || $slew_buffering}]
 if {$netlist_changed} {
-  log_cmd remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [free_sites $block]
 }
 if {$slew_buffering} {
   set index 0
@@ -158,16 +151,7 @@ if {$hold_failing} {
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 if {$netlist_changed} {
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  log_cmd detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
+  place_new_cells $locked
 }
 
 source [file join [file dirname [info script]] eco_end.tcl]

@@ -258,3 +258,35 @@ proc hold_swap_pass {setup_floor} {
     }
   }
 }
+
+# NEW CELLS
+# Fillers make way and every placed cell is locked, so that the detailed
+# placer moves only the cells that a stage adds, to the free sites nearest
+# where they were put. The placer runs once here with nothing free to move,
+# which sets up its grid: without that, insert_buffer's own legalizing of
+# a new cell stopped with SIGFPE in dpl::Opendp::pointOffMacro (run t_hold10).
+proc free_sites {block} {
+  log_cmd remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  log_cmd detailed_placement
+  return $locked
+}
+
+proc place_new_cells {locked} {
+  log_cmd detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}

@@ -1,6 +1,125 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 87fb103. Its sign-off database is ``base_eco`` of
+the clean clone: the clone's detailed route of release 1.1 (the same
+``5_route.odb``) after the ECO stage as mended for the stop on another
+machine (run record ECO stage on the routed database, section The
+FLW-0907 stop).
+
+How the database was built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - files
+   * - synthesis to detailed route
+     - ``make signoff`` in the clean clone, as for release 1.1 (synthesis
+       to global route at d4dd68f, detailed route at 145601e)
+     - d4dd68f, 145601e
+   * - ECO stage to views
+     - ``make signoff`` again in the same clone, brought to c5d8f7f
+       (``git pull --ff-only``), with a copy of the lock folder placed
+       beside the clone's folder: global and detailed route found up to
+       date (``make -q`` in the flow), ECO stage, final stage, own
+       checks, ``signoff run ... -D variant=base_eco --record``, ``make
+       views``; 1 h 31 min 56 s of wall time (14.2 GB peak), exit 0
+     - c5d8f7f
+   * - release run
+     - ``signoff run signoff/rbi.toml -D variant=base_eco --out
+       build/signoff-release -j 8 --release`` in a checkout of the
+       release commit (a git worktree beside the project's checkout, so
+       with the lock beside it), on a hard-linked copy of the clone's
+       ``base_eco`` results
+     - 87fb103 (figures recorded)
+
+Between 145601e and c5d8f7f only flow/eco.tcl changed (besides records).
+87fb103 adds e55c06e, which moves the stage's shared parts into
+flow/eco_start.tcl and flow/eco_end.tcl: run on the same route it wrote a
+routed database byte-identical to the one of c5d8f7f's stage (run record
+Route spread), and the clone's ``base_eco/5_route.odb`` has the same MD5
+(1253aa296b49) as both.
+
+ECO stage in the clone (flow/eco.tcl of c5d8f7f, 4 threads, 461 s):
+
+.. code-block:: text
+
+   [INFO FLW-0909] ECO: 1 setup swaps kept of 1 tried on 2 endpoints.
+   [INFO FLW-0902] ECO: 1 hold swaps kept of 1 tried on 1 endpoints.
+   [INFO FLW-0903] ECO: 0 slew swaps kept for 0 drivers.
+   ECO swap u_rotate/place28347 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+   ECO swap u_store_mom/enable_high$_SDFF_PP0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   [INFO FLW-0901] ECO: 2 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+     nets rerouted 0, other nets whose wires changed 0, router violations 0
+     corner check worst before TNS before  worst after  TNS after
+     slow   setup          4.3        0.0          9.9        0.0
+     slow   hold           9.3        0.0          9.3        0.0
+     fast   setup        237.2        0.0        237.2        0.0
+     fast   hold          -2.6       -2.6          1.1        0.0
+
+Own checks in the same ``make signoff``: floorplan check passed (starting
+utilization 53.7%, placed 58.5%), four-state run passed, scan shift passed
+on all eight chains, memory slack as release 1.1's (engine reads +590.0 ps
+setup and +97.5 ps hold at the slow corner; APB bank select +215.6 ps and
++189.2 ps).
+
+Sign-off in ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff 1.6d: rbi (block, asap7); logs in build/signoff
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1048 s
+   PASS  clocks       16 of 16 items passed, 2138 s
+   PASS  routing      6 of 6 items passed, 2786 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rbi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock was compared in this run: the clone's folder had the lock beside
+it. Items that bound the design (from the run's report):
+
+.. code-block:: text
+
+   setup/func/SS        0.011893 ns, u_kick/out_valid$_SDFF_PP0_/QN to u_drift_gate/u_cell/ENA
+   hold/func/FF         0.00105 ns, u_seq/engine_orientation[80]$_DFFE_PP_/QN to u_rotate/entry_q[80]$_DFFE_PP_/D
+   hold/func/SS         0.009303 ns; hold/func/TT 0.010401 ns
+   port_skew/func/FF/clk  0.044179 ns (at most 0.04715)
+   slew/func/SS         0 pins over; worst u_rotate/_40418_/A 0.3155 ns (at most 0.32)
+   drop/VSS             1.194 % (at most 2.5); drop/VDD 0.69886 %
+   total power          39.11 mW
+
+Against release 1.1: setup at SS +11.9 against +4.3 ps (the ECO's setup
+swap took the old worst path, ``u_rotate/cycle[0]`` to
+``u_rotate/x_digits[43]``, above the target; the stage's own timing then
+read 9.9 ps as the worst setup slack, where sign-off's worst is 11.9 ps on
+a clock-gate enable; the two timers were not compared path by path); hold,
+port skew, slew, drop, power, wire and DRC figures unchanged.
+
+Views
+~~~~~
+
+``make views FLOW_VARIANT=base_eco`` in the same ``make signoff``: the
+LEF check passed (15 stripes, 424 pins, 0 failures) and failed on the LEF
+before its stripes were opened (31 failures); the abstract check passed at
+SS, TT and FF and failed on the SS abstract against FF timing (1,183
+failures). The earliest output arrival lies up to 30.0 / 21.5 / 17.9 ps
+(SS / TT / FF) below each abstract's figure, as in release 1.1.
+
+.. code-block:: text
+
+   layout     86.73 s   1470992 KB
+   lef         6.30 s    556232 KB
+   timing SS 261.71 s   2620084 KB
+   timing TT 252.78 s   2638136 KB
+   timing FF 229.17 s   2665536 KB
+
 Release 1.1
 -----------
 

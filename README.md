@@ -37,10 +37,12 @@ routed database, section The FLW-0907 stop).
 ## Targets and results
 
 Every figure below is from the sign-off of `base_eco` in `make signoff`
-at 145601e, recorded in 1b23a52 (`signoff run signoff/rbi.toml -D variant=base_eco --record`, figures in
-runs/signoff.csv) unless the last column names another source.
+in the clean clone at c5d8f7f on this project's machine (2026-12-26),
+recorded in 87fb103 (`signoff run signoff/rbi.toml -D variant=base_eco
+--record`, figures in runs/signoff.csv), unless the last column names
+another source.
 
-| target | specification | release 1.1 (`base_eco`) | source |
+| target | specification | release 1.2 (`base_eco`) | source |
 |---|---|---|---|
 | throughput | at most 20 cycles a body | 20.00 | sign-off bench, `test=workload` |
 | bench runs | all pass | RTL 10 of 10 runs; synthesized and final netlists 20 of 20 from four starting states each | sign-off bench, gatesim |
@@ -49,12 +51,12 @@ runs/signoff.csv) unless the last column names another source.
 | coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | sign-off coverage |
 | size bar | at most 150,000 synthesized cells | 141,650 (133,525 logic cells, buffers and ties aside) | sign-off size |
 | outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.0% | sign-off goals, placement; floorplan check |
-| core clock | 943 ps at SS | setup +4.3 ps at SS, +183.3 ps at TT, +244.1 ps at FF | sign-off slack |
+| core clock | 943 ps at SS | setup +11.9 ps at SS, +183.3 ps at TT, +244.1 ps at FF (release 1.1: +4.3 ps at SS) | sign-off slack |
 | hold | no violation at SS, TT, FF | +9.3 / +10.4 / +1.05 ps, both modes | sign-off slack |
 | port budgets | the specification's, every corner | all met; tightest `site_data` setup +24.4 ps at SS (doc/integration.rst) | sign-off timing tables |
 | clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 34.1 / 39.2 / 44.2 ps at SS / TT / FF; 45.4 ps, none over | sign-off clocks |
 | slew and load | 320 ps at SS | 0 pins over at every corner, worst 315.5 ps (SS) | sign-off electrical |
-| SLVT share | at most 28% | 4.1% | ECO stage summary |
+| SLVT share | at most 28% | 4.1% | ECO stage summary (clone's `base_eco`) |
 | scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift` |
 | four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` |
 | M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 2,727 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
@@ -72,35 +74,47 @@ runs/closure.rst.
 ## How the release database was built
 
 - A clean clone of the repository (d4dd68f) ran `make signoff` from
-  synthesis, 2 h 46 min to global routing beside other runs. It was
-  stopped after global routing to free memory, and its first detailed
-  route was stopped too. Its databases after placement, clock tree and
-  global route hold the same instances, masters, places and orientations
-  as run `r5`'s.
-- The clone was then brought to 145601e, whose changes since d4dd68f touch
-  no stage up to global route (the CI variant, the ECO stage, the pending
-  list and records), and `make signoff` ran again: global route up to
-  date, detailed route at 12 threads (1 h 49 min, 0 violations), ECO stage
-  (one hold swap), final stage, floorplan check, four-state run, scan
-  shift, clock report, memory slack, sign-off with `--record` and `make
-  views`, in 3 h 20 min.
+  synthesis to global routing (2 h 46 min beside other runs), and, brought
+  to 145601e, detailed routing at 12 threads (1 h 49 min, 0 violations):
+  release 1.1. Its databases after placement, clock tree and global route
+  hold the same instances, masters, places and orientations as run
+  `r5`'s.
+- For release 1.2 the same clone was brought to c5d8f7f, with a copy of
+  the lock folder beside its folder, and `make signoff` ran again: global
+  and detailed route up to date, ECO stage (one setup and one hold swap),
+  final stage, floorplan check, four-state run, scan shift, clock report,
+  memory slack, sign-off with `--record` (lock compared) and `make
+  views`, in 1 h 32 min.
 - `signoff run --release` then ran on a hard-linked copy of that database
-  in the project's checkout at the release commit, where the lock is
-  compared (the clone's folder has none beside it, so its own run gave
-  `lock` N/A).
+  in a checkout of the release commit with the lock beside it
+  (runs/release.rst, Release 1.2).
+- On another machine of this kind, `make signoff` from a clean clone of
+  03635b5 routed the same global route differently (setup -0.8 ps at SS
+  before the ECO stage, against +4.3 ps here and +7.7 ps in `r5`) and
+  stopped in the ECO stage with FLW-0907. The run record Route spread
+  gives the three routes, where they part (the order of cells that the
+  tap-cell step sets, which the router's track assignment follows; the
+  route guides are identical) and how the ECO stage is set for the
+  spread: a setup target of 8 ps above the best route, twin swaps only,
+  and a stop (FLW-0908) if a route is left unclosed. The run record ECO
+  stage on the routed database gives the cause of FLW-0907
+  (`repair_timing`'s swap move took a hold buffer to another footprint and
+  the wires of every net at the cells it changed) and its fix.
 
 ## Open
 
-- Margins that are thin in the `base_eco` sign-off: hold at FF +1.05 ps,
-  setup at SS +4.3 ps, port skew 44.2 ps at FF against 47.15 ps, worst
-  slew 315.5 ps at SS against 320 ps. A top that sees its own hold 4 to 6
-  ps worse than a block alone would need that margin inside the block; the
-  ECO stage aims at 1 ps of hold.
-- Run `r5`'s detailed route and the clean clone's differ, from databases
-  that list the same placement and tree: the clone's route gave 54,915 and
-  10,158 router violations after its first two iterations, both times it
-  ran, and `r5`'s 55,023 and 10,082. The cause (an input that the instance
-  listing does not cover, such as the route guides) is not found.
+- Margins that are thin in release 1.2's sign-off: hold at FF +1.05 ps,
+  port skew 44.2 ps at FF against 47.15 ps, worst slew 315.5 ps at SS
+  against 320 ps. A top that sees its own hold 4 to 6 ps worse than a
+  block alone needs that margin inside the block; the ECO stage aims at
+  1 ps of hold, and the hold margin ECO (`make eco-hold`) is the change
+  that adds it.
+- Routes of one placement differ between runs on different machines
+  (run record Route spread): the tools set the database's cell order
+  differently there, from the same input. Only two of the three routes
+  are on this machine; the ECO stage has not run on the third (setup
+  -0.8 ps), though on the clone's route it gained 9.2 ps of setup by swaps
+  with a 13 ps target, more than that route needs.
 - Mutants that survive: `u_const.type_enable` stuck at 1 (extra reads after
   the data is taken) and the reset value of `u_regs.rsp_valid` (masked by
   the crossing's hold in reset). Both are shown equivalent in the bench's
