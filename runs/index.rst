@@ -224,6 +224,69 @@ standard cells after synthesis, macros apart.
        141,660 instance lines against 141,648
      - :doc:`synthesis`
 
+   * - ``t_setup10``, ECO stage of 145601e on the clean clone's route
+       with a setup target of 10 ps
+     - as ``base``
+     - ECO stage, stopped by its wire check (FLW-0907)
+     - +4.3 before; ``repair_timing`` reached +10.5 (its own figure)
+     - 0
+     - not reached
+     - not run
+     - 13 nets lost their wires at the three cells that the repair changed
+     - 3 threshold-voltage moves, one to another footprint
+     - :doc:`eco` (The FLW-0907 stop)
+   * - ``t_fix_base``, ``t_fix_r5``, ``t_fix_base13``, ``t_refactor``: the
+       mended ECO stage on the clean clone's and ``r5``'s routes
+     - as ``base``
+     - ECO stage
+     - +4.3 to +9.9 (base), +7.7 to +8.8 (``r5``), +4.3 to +13.5 (target
+       13 ps), stage's timing
+     - 0
+     - -2.6 to +1.1 (base), -2.4 to +1.1 (``r5``), at FF
+     - not run
+     - no wire changed; ``t_refactor`` byte-identical to ``t_fix_base``
+     - 2, 4, 8 and 2 swaps
+     - :doc:`routes`
+   * - ``spread_r5``, ``spread_base``, ``spread_tap1/2``: detailed route
+       of each global route stopped after track assignment, and the
+       tap-cell step run again
+     - as ``base``
+     - track assignment; tap cells
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - each route's own track-assignment counts; the tap-cell order of
+       the clone
+     - same cells, another order
+     - :doc:`routes`
+   * - ``base_eco`` in the clean clone at c5d8f7f (``make signoff``,
+       release 1.2)
+     - 4c9d637 (RTL), flow of c5d8f7f
+     - ECO stage (1 setup and 1 hold swap), final stage, own checks,
+       SIGNOFF PASS with the lock compared, views
+     - +11.9 SS, +183.3 TT, +244.1 FF (sign-off)
+     - 0
+     - +9.3 / +10.4 / +1.05 ps at SS / TT / FF, both modes (sign-off)
+     - not changed; 953,025 um
+     - pass (drc, lvs, routing)
+     - 141,650 synthesized / 24,911 placed
+     - :doc:`release`
+   * - ``t_fix_base_hold``, ``t_hold10``, ``base_eco_hold``: the hold
+       margin ECO on release 1.2's routed database (target 6.5 ps, a
+       trial at 10 ps, and the run for release 1.3)
+     - as ``base``
+     - hold margin ECO; ``base_eco_hold`` also the final stage
+     - 9.9 unchanged (stage's timing)
+     - 0
+     - +1.1 to +6.6 ps at FF (6.5 ps target, 23 swaps); see the record
+       for 10 ps
+     - not changed with swaps alone
+     - ``base_eco_hold``: no wire changed
+     - 23 swaps, no cell added (6.5 ps); 262 swaps and 14 delay cells
+       (10 ps)
+     - :doc:`hold_eco`
+
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once
 by mistake, and the tree was then built again with the hook in place. Its

@@ -10,12 +10,13 @@ start = "base_eco"             # the flow variant of the signed-off database the
 
 # What the ECO may not change against that database: the logic apart from
 # delay cells and swaps, the place of every cell it had, the clock tree,
-# the pins and the outline.
+# the pins and the outline. Nothing is excepted: on release 1.2's database
+# the stage added no cell, so no filler moved. (A run that adds delay cells
+# takes fillers out to free their sites; such a database would need them
+# excepted, and the check fails on an exception that matches nothing.)
 [frozen]
 start = "build/flow/results/asap7/rbi/$start/6_final.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "outline"]
-except = ["FILLER_*"]
-reason = "filler cells carry no logic: the stage takes them out to free sites for its delay cells and the flow places them again around those cells"
 
 # The margin that the block carries for a top that times it flat (hold
 # 4 to 6 ps worse inside a block than alone, 'signoff help closing', ASAP7

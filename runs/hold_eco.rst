@@ -1,0 +1,105 @@
+Hold margin ECO
+===============
+
+A top that times the tile flat saw hold inside a block 4 to 6 ps worse
+than the block alone ('signoff help closing', ASAP7 at 20,000 cells and
+more), and release 1.2 signed off with +1.05 ps of hold at FF. This change
+gives the block 6 ps of its own hold margin, on top of the
+specification's 10 ps of hold uncertainty, as a late change on the
+signed-off database: a scripted stage (``make eco-hold``,
+flow/eco_hold.tcl) on release 1.2's routed database, writing variant
+``base_eco_hold``, then the final stage on it, and a sign-off
+configuration of its own (signoff/rbi_hold.toml). Release 1.2's RTL,
+constraints, flow settings and hooks are unchanged.
+
+The stage
+---------
+
+- It reads release 1.2's routed database with its own extraction (the
+  shared start of the ECO stages) and times it at the flow's two corners
+  with the flow's SDC, which leaves ``scan_en`` free and so times
+  functional and shift paths together.
+- It counts every endpoint under 6 ps of hold by kind and writes the
+  list to its report folder (``5_5_eco_hold_endpoints.txt``).
+- It swaps cells on each failing path one flavour slower (the hold pass
+  of the ECO stage, target 6.5 ps), keeping the block's worst setup slack
+  at the routed database's own (9.92 ps in the stage's timing).
+- Where swaps are not enough, it puts a delay cell in front of the
+  capture pin (the quickest of BUFx2 SL, L, R, HB1xp67 L, R, HB2xp67 to
+  HB4xp67 R that reaches the target, or the slowest that setup allows; a
+  second one behind it if needed), at the pin's place, and legalizes it
+  with every other cell locked. The HB cells are ASAP7's delay buffers;
+  the platform's list of cells not to use bars them with the other
+  fractional drives, and the flow frees them only for hold repair, as
+  after the clock tree.
+- It routes only the nets of new cells (incremental global route, then a
+  detailed route of those nets in windows), fails if the wires of any
+  other net changed (FLW-0907), extracts again and lists what is left
+  under 6 ps.
+
+Endpoints under 6 ps on release 1.2's database
+----------------------------------------------
+
+From the stage's own timing of release 1.2's routed database
+(``base_eco_hold``'s log; the slack is the worst over the slow and fast
+corners, for hold the fast one, for setup the slow one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - endpoints
+     - worst hold (ps)
+     - least setup slack among them (ps)
+   * - between units (register to register)
+     - 13
+     - 1.05 (``u_seq/engine_orientation[80]`` to
+       ``u_rotate/entry_q[80]``)
+     - 101.9
+   * - inside a unit (register to register)
+     - 1
+     - 1.20 (``u_seq/reduce_sites[0]``)
+     - 567.4
+   * - scan shift
+     - 7
+     - 3.98 (``u_reduce_sum/out_torque[6]`` scan input)
+     - 737.2
+   * - SRAM pins
+     - 0
+     -
+     -
+   * - ports
+     - 0
+     -
+     -
+
+Every one of the 21 has at least 101.9 ps of setup slack, so swaps of the
+launching register were tried first, and they were enough.
+
+Run base_eco_hold (release 1.3's database)
+------------------------------------------
+
+``make eco-hold FLOW_VARIANT=base_eco`` (4 threads, 502 s) and ``make
+orfs-finish FLOW_VARIANT=base_eco_hold``, at 74f9fb8's stage:
+
+.. code-block:: text
+
+   [INFO FLW-0910] ECO hold: target 6.5 ps, setup floor 9.92 ps.
+   [INFO FLW-0902] ECO: 24 hold swaps kept of 24 tried on 29 endpoints.
+   [INFO FLW-0911] ECO hold: 0 delay cells in front of 0 pins, 0 endpoints short of the target before routing.
+   [INFO FLW-0901] ECO: 23 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+   ECO summary
+     swaps 23 (setup 0, hold 24, slew 0), cells added 0, moved or resized 0, removed 0
+     nets rerouted 0, other nets whose wires changed 0, router violations 0
+     corner check worst before TNS before  worst after  TNS after
+     slow   setup          9.9        0.0          9.9        0.0
+     slow   hold           9.3        0.0          9.3        0.0
+     fast   setup        237.2        0.0        237.2        0.0
+     fast   hold           1.1        0.0          6.6        0.0
+   ECO hold table: endpoints under 6.0 ps after the ECO, on the new extraction
+     total                         0
+
+The 23 swaps are launching registers (22 SDFHx1 from L to R) and one
+buffer, ``place34235``, from SL to R in two steps. No cell was added, so
+no net was routed: on this database a swap was enough everywhere, and
+the stage's delay cells were not needed.
