@@ -102,6 +102,28 @@ read 9.9 ps as the worst setup slack, where sign-off's worst is 11.9 ps on
 a clock-gate enable; the two timers were not compared path by path); hold,
 port skew, slew, drop, power, wire and DRC figures unchanged.
 
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/rbi.toml -D variant=base_eco --out
+build/signoff-release -j 8 --release`` in a git worktree of 87fb103
+beside the project's checkout, on a hard-linked copy of the clone's
+``base_eco`` results, 51 min 11 s of wall time (14.5 GB peak), beside the
+hold ECO's runs and the clone's second ``make signoff``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 969 s
+   PASS  clocks       16 of 16 items passed, 2268 s
+   PASS  routing      6 of 6 items passed, 3014 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rbi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"verdict": "PASS"`` and ``"release": true``; every
+figure equals the clone's sign-off, and the lock was compared and passed.
+
 Views
 ~~~~~
 
