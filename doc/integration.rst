@@ -11,8 +11,11 @@ power, with the block's supply pins on M9.
 
 The block is signed off: ``make signoff`` on a clean clone of the
 project gave SIGNOFF PASS at ``rbi`` on its variant ``base_eco`` (the
-routed database after the ECO stage), the database of release 1.1.
-Figures below come from that sign-off unless a row says otherwise. What
+routed database after the ECO stage), the database of release 1.2. Its
+port timing, clock tree, power and views equal release 1.1's, whose
+figures some tables below still name; setup at SS is +11.9 ps against
+1.1's +4.3 ps. Figures below come from those sign-offs unless a row says
+otherwise. What
 each port does is specified in the Champlain-RBI interface, and the
 memories in the Champlain-RBI memory map.
 
@@ -391,9 +394,16 @@ Open items
 Nothing stands in ``signoff/pending``. What the chip team should know:
 
 - The margins that decide a top's own checks are thin at the block's edge:
-  hold at FF +1.05 ps inside the block, setup +4.3 ps at SS, port-register
-  skew 44.2 ps at FF against 47.15 ps, and ``site_data`` setup +24.4 ps at
-  SS. The worst slew is 315.5 ps at SS against 320 ps.
+  hold at FF +1.05 ps inside the block in release 1.2 (a top that times
+  the block flat may see 4 to 6 ps less), port-register skew 44.2 ps at
+  FF against 47.15 ps, and ``site_data`` setup +24.4 ps at SS. Setup
+  inside the block is +11.9 ps at SS. The worst slew is 315.5 ps at SS
+  against 320 ps.
+- A hold margin ECO (``make eco-hold``, variant ``base_eco_hold``) raised
+  hold at FF to +6.64 ps with 23 swaps and no new cell, but lowered setup
+  at SS to +10.9 ps on a clock-gate enable, below release 1.2's, so it is
+  not a release; a second attempt is recorded in the run record Hold
+  margin ECO.
 - The SRAM timing and power views are typical only, so every path through a
   macro and the macro power (26.6 of 39.1 mW) are estimates.
 

@@ -85,9 +85,26 @@ if {$netlist_changed} {
     }
     incr rerouted
   }
-  # The global router also takes the nets of swapped cells as changed. Any
-  # net it leaves without wires is routed with the others.
+  # The global router also takes the nets of swapped cells as changed and
+  # drops their wires: on t_hold10, 262 swaps and 14 delay cells left
+  # 1,196 more nets without wires, whose route then spanned the block and
+  # filled memory. The wires of every net that the stage did not touch are
+  # therefore detached while the router runs and attached again after.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_detach $wire
+      lappend held $wire $net
+    }
+  }
   log_cmd global_route -end_incremental
+  foreach {wire net} $held {
+    odb::dbWire_attach $wire $net
+  }
+  utl::info FLW 912 "ECO: wires of [expr {[llength $held] / 2}] untouched nets held apart while the global router ran."
+  # Any other net left without wires is routed with the changed ones.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

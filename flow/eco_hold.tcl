@@ -48,6 +48,33 @@ foreach corner $::env(CORNERS) {
 }
 utl::info FLW 910 "ECO hold: target [format %.1f $hold_margin] ps, setup floor [format %.2f $setup_floor] ps."
 
+# CLOCK-GATE ENABLES
+# Sign-off reads the setup of clock-gate enables much tighter than this
+# stage's timer: u_seq/body_sites[0] to g_reduce[1].u_gate ENA read 40.16 ps
+# here and 11.89 ps in release 1.2's sign-off, whose worst setup path it
+# was. In the first run of this stage one hold swap on that path
+# (place34235, BUFx4 SL to R) took it to 10.87 ps in sign-off, below
+# release 1.2's setup. A swap is therefore kept only if no enable whose
+# slack here lies under the gap (28.3 ps) plus release 1.2's signed-off
+# setup (11.9 ps) plus 1 ps loses slack.
+set enable_floor [expr {[env_var_exists_and_non_empty ECO_HOLD_ENABLE_FLOOR] ? $::env(ECO_HOLD_ENABLE_FLOOR) : 41.2}]
+set enable_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+proc enable_slacks {} {
+  set slacks {}
+  foreach pin $::enable_pins { lappend slacks [get_property $pin slack_max] }
+  return $slacks
+}
+set enable_before [enable_slacks]
+proc hold_swap_allowed {} {
+  set now [enable_slacks]
+  foreach was $::enable_before slack $now {
+    if {$slack < $was && $slack < $::enable_floor} { return 0 }
+  }
+  set ::enable_before $now
+  return 1
+}
+utl::info FLW 913 "ECO hold: [llength $enable_pins] clock-gate enables watched, [llength [lmap s $enable_before {expr {$s < $enable_floor ? 1 : [continue]}}]] under [format %.1f $enable_floor] ps."
+
 # COUNT BY KIND
 # The unit of a cell is the first level of its name.
 proc unit_of {name} {

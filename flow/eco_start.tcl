@@ -222,6 +222,12 @@ proc failing_paths {min_max margin} {
 set hold_swaps 0
 set hold_tried 0
 set hold_endpoints 0
+# A stage may add a condition of its own on each hold swap, checked after
+# the swap; by default there is none.
+proc hold_swap_allowed {} {
+  return 1
+}
+
 proc hold_swap_pass {setup_floor} {
   global hold_margin hold_swaps hold_tried hold_endpoints
   set hold_paths [failing_paths min $hold_margin]
@@ -248,7 +254,8 @@ proc hold_swap_pass {setup_floor} {
         if {[output_slack $inst max] < min($outputs_before, $setup_floor)
             || [setup_wns] < min($wns_before, $setup_floor)
             || [get_property $end_pin slack_min] <= $hold_before
-            || [input_hold_slack $inst] < min($inputs_before, $hold_margin)} {
+            || [input_hold_slack $inst] < min($inputs_before, $hold_margin)
+            || ![hold_swap_allowed]} {
           replace_cell $inst $original
           break
         }

@@ -103,3 +103,68 @@ The 23 swaps are launching registers (22 SDFHx1 from L to R) and one
 buffer, ``place34235``, from SL to R in two steps. No cell was added, so
 no net was routed: on this database a swap was enough everywhere, and
 the stage's delay cells were not needed.
+
+Its sign-off (first attempt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rbi_hold.toml -D variant=base_eco_hold --out
+build/signoff-hold -j 8 --record`` (a0e4b11's configuration, 1 h 3 min
+beside other runs):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 688 s
+   PASS  slack        36 of 36 items passed, 1620 s
+   PASS  routing      6 of 6 items passed, 3782 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail setup_slack_ns: 0.010873 (at least 0.011893)
+   SIGNOFF FAIL rbi_hold (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   frozen: logic, placement, clock_tree, pins, outline: 0 changes each
+   frozen figures: cells_added 0, cells_removed 0, cells_resized 23, cells_moved 0, nets_rerouted 0
+   hold/func/FF   0.006638 ns, u_store_mom/write_data[31]$_DFFE_PP_/QN to u_store_mom/write_data[97]$_DFFE_PP_/SI
+   hold/func/TT   0.010785 ns; hold/func/SS 0.009303 ns; hold/shift/FF 0.006638 ns
+   setup/func/SS  0.010873 ns, u_seq/body_sites[0]$_DFFE_PP_/QN to g_reduce[1].u_gate/u_cell/ENA
+   port skew, slew, drop, power, wire: as release 1.2
+
+The hold goal was met (6.64 ps at FF, both modes), but setup fell from
+release 1.2's 11.89 ps to 10.87 ps on a clock-gate enable. The first
+version of signoff/rbi_hold.toml also listed ``FILLER_*`` under
+``except``; with no cell added, no filler changed, and that run failed
+``frozen`` on the unmatched name alone, so the exception was taken out
+(a0e4b11) and the sign-off run again. The record that the failed run
+wrote was not committed.
+
+Why setup fell
+~~~~~~~~~~~~~~
+
+The stage's own timing, loaded as in the stage on release 1.2's
+database, gives the path that sign-off names as the worst:
+
+.. code-block:: text
+
+   Startpoint: u_seq/body_sites[0]$_DFFE_PP_
+   Endpoint: g_reduce[1].u_gate/u_cell (rising clock gating-check end-point clocked by clk)
+     39.39  779.43 v place34235/Y (BUFx4_ASAP7_75t_SL)
+     ...
+     3.68 1140.56 v g_reduce[1].u_gate/u_cell/ENA (ICGx4_ASAP7_75t_L)
+   -43.77 1180.72   library setup time
+           40.16   slack (MET)
+
+The stage reads 40.16 ps where release 1.2's sign-off read 11.89 ps,
+28.3 ps apart, so its setup floor (9.92 ps, its own worst) let the hold
+swap of ``place34235`` (BUFx4 SL to R in two steps) through. Which of the
+timers' settings makes the gap (the clock-gating check, the clock
+latency to the gate) was not found.
+
+Second attempt
+~~~~~~~~~~~~~~
+
+The stage now watches every clock-gate enable (``ICG*`` cells' ``ENA``
+pins) and keeps a hold swap only if no enable whose slack in its timing
+lies under 41.2 ps (the 28.3 ps gap, plus release 1.2's 11.9 ps, plus
+1 ps) loses slack. The rest of the stage is unchanged; endpoints that
+swaps cannot then mend get delay cells.
+
