@@ -37,7 +37,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
 ORFS = $(ORFS_AT)$(NUM_CORES)
 
-.PHONY: setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report path-groups memory-slack views signoff eco clean-flow orfs-%
+.PHONY: signoff-hold setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report path-groups memory-slack views signoff eco clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -184,16 +184,17 @@ signoff: setup
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
 	$(MAKE) memory-slack FLOW_VARIANT=$(ECO_VARIANT)
-	signoff run signoff/rbi.toml -D variant=$(ECO_VARIANT) --out build/signoff -j $(NUM_CORES) --record > build/signoff.log 2>&1 & judge=$$!; \
-	$(HOLD_STAGE) && $(ORFS) FLOW_VARIANT=$(SIGNED_HOLD) finish; built=$$?; \
-	wait $$judge; verdict=$$?; cat build/signoff.log; \
-	if [ $$built = 0 ]; then \
-	  $(HOLD_MEMORY_SLACK); \
-	  signoff run signoff/rbi_hold.toml -D variant=$(SIGNED_HOLD) -D start=$(ECO_VARIANT) --out build/signoff-hold -j $(NUM_CORES) --record; verdict_hold=$$?; \
-	else verdict_hold=1; fi; \
-	$(VIEWS_AFTER_SIGNOFF); views=$$?; \
-	if [ $$built = 0 ]; then $(VIEWS_OF_HOLD); views_hold=$$?; else views_hold=1; fi; \
-	exit $$(( verdict || built || verdict_hold || views || views_hold ))
+	signoff run signoff/rbi.toml -D variant=$(ECO_VARIANT) --out build/signoff -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_AFTER_SIGNOFF) && exit $$verdict
+
+# The hold margin ECO on the variant that make signoff signed off, its final
+# stage, memory slack, its own sign-off (signoff/rbi_hold.toml) and views.
+# It stays out of make signoff until its sign-off passes (run record Hold
+# margin ECO).
+signoff-hold: setup
+	$(HOLD_STAGE)
+	$(ORFS) FLOW_VARIANT=$(SIGNED_HOLD) finish
+	$(HOLD_MEMORY_SLACK)
+	signoff run signoff/rbi_hold.toml -D variant=$(SIGNED_HOLD) -D start=$(ECO_VARIANT) --out build/signoff-hold -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_OF_HOLD) && exit $$verdict
 
 # ECO
 # make eco FLOW_VARIANT=V repairs the routed database of V into variant

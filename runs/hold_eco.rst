@@ -168,3 +168,52 @@ lies under 41.2 ps (the 28.3 ps gap, plus release 1.2's 11.9 ps, plus
 1 ps) loses slack. The rest of the stage is unchanged; endpoints that
 swaps cannot then mend get delay cells.
 
+Trial t_hold10: delay cells and their route
+-------------------------------------------
+
+To run the delay-cell path, the stage ran on a byte-identical copy of
+release 1.2's routed database (``t_fix_base``) with a 10 ps target
+(``ECO_HOLD_TARGET=10``):
+
+- The first try stopped at the first delay cell: ``insert_buffer``'s own
+  legalizing of the new cell crashed (SIGFPE in
+  ``dpl::Opendp::pointOffMacro``). The stage now runs the detailed placer
+  once, with every cell locked, before it adds cells, which sets up the
+  placer's grid.
+- The second try reached the route: 263 hold swaps on 280 endpoints, 14
+  delay cells (all BUFx2 SL), 28 nets to reroute. After the global
+  router ended its incremental session, 1,196 more nets had no wires, and
+  the cluster to route held 1,224 nets over the whole block (538 x 299
+  gcells). Memory and swap filled, and the run was stopped.
+- The wires of every untouched net are now detached while the global
+  router ends its session and attached again after. The third try still
+  found 1,224 nets to route, so the wires of those nets were gone before
+  that point; the step that drops them (a swap, the placer's runs or the
+  insertion, with the incremental session open) was not found. That try
+  was stopped before its route to free memory for the release runs.
+
+So no delay cell has yet been routed to the end on this block, and the
+stage's route is safe only with few swaps.
+
+make signoff in the clean clone at a0e4b11
+------------------------------------------
+
+From 74f9fb8 to e87fd7d ``make signoff`` ran the hold margin ECO after the
+block's sign-off. The clean clone, brought to a0e4b11 with the lock beside
+it, ran it from the ECO stage on (2 h 11 min until stopped, ``nice 10``,
+beside the runs above):
+
+- ECO stage, final stage, own checks and ``signoff run signoff/rbi.toml
+  ... --record``: SIGNOFF PASS, 28 passed. Its routed database
+  ``base_eco/5_route.odb`` has the MD5 of release 1.2's (1253aa296b49).
+- Hold margin ECO (23 swaps), final stage and memory slack: its
+  ``5_route.odb`` has the MD5 of the first attempt's in the project's
+  checkout (72b7a09326ba).
+- Its ``rbi_hold`` sign-off had passed ``frozen`` when it was stopped, to
+  free memory for the second attempt's route: it judged the same database
+  as the first attempt, whose sign-off had failed the setup goal.
+
+``make signoff`` now leaves the hold margin ECO out again (``make
+signoff-hold`` runs it) until its sign-off passes, so that a clean
+checkout's ``make signoff`` signs off as release 1.2's does.
+

@@ -34,6 +34,19 @@ release commit (runs/release.rst, Release 1.2). Release 1.1 (commit
 now swaps only between twins on one layout (run record ECO stage on the
 routed database, section The FLW-0907 stop).
 
+**Hold margin (not yet released).** A top that times the tile flat sees
+hold inside a block 4 to 6 ps worse than the block alone, and release
+1.2 holds +1.05 ps at FF. `make eco-hold` (flow/eco_hold.tcl) mends the
+endpoints under 6 ps on release 1.2's signed-off routed database, and
+signoff/rbi_hold.toml signs the result off with a frozen check against
+release 1.2 and goals of 6 ps hold and release 1.2's setup. Its first run
+(`base_eco_hold`, 23 swaps, no cell added) met the hold goal (+6.64 ps at
+FF, frozen clean) but failed the setup goal (+10.87 ps against 11.89 ps,
+on a clock-gate enable that the stage's timer reads 28.3 ps looser than
+sign-off). The second attempt, which guards those enables, is described
+in the run record Hold margin ECO with where it stands. No release 1.3
+exists yet.
+
 ## Targets and results
 
 Every figure below is from the sign-off of `base_eco` in `make signoff`
@@ -128,7 +141,12 @@ runs/closure.rst.
   section Shared Booth functions), so each of these waits for the next
   full run, and the release keeps the RTL its database was built from.
 - A buffered ECO (hold or slew buffers) has not been routed to the end;
-  the stage used for the release only swaps cells.
+  the stage used for the release only swaps cells. A trial of the hold
+  margin ECO with a 10 ps target (262 swaps, 14 delay cells) left 1,196
+  nets of swapped cells without wires before the global router's
+  incremental session ended, so that their route spanned the block; it
+  filled memory once and was stopped both times (run record Hold margin
+  ECO). Where the wires go was not found.
 - The timing views of the macros are typical only, so every path through
   an SRAM is an estimate, as is the macro power.
 
@@ -190,9 +208,15 @@ Other targets:
 - `make path-groups` gives the worst setup slack of each unit and of the
   SRAM reads and writes on a stage's database (global route by default).
 - `make memory-slack` gives the SRAM read slacks on the routed layout.
-- `make eco` runs the ECO stage on a routed variant.
+- `make eco` runs the ECO stage on a routed variant, and `make eco-hold
+  FLOW_VARIANT=base_eco` the hold margin ECO on the signed-off one.
 - `make signoff` builds to GDS, runs the ECO stage, our own checks, the
   full sign-off and then `make views`.
+- `make signoff-hold` then runs the hold margin ECO on the signed-off
+  variant, its final stage, memory slack, its sign-off
+  (signoff/rbi_hold.toml) and its views. It stays out of `make signoff`
+  until its sign-off passes; from 74f9fb8 to e87fd7d `make signoff` ran
+  it too.
 - `make views` writes the hand-off views of a routed variant into
   build/views/: GDS, LEF abstract, Liberty timing abstracts at SS, TT and
   FF, netlists, SPEF and SDC, and checks the LEF and the abstracts
