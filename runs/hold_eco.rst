@@ -168,6 +168,46 @@ lies under 41.2 ps (the 28.3 ps gap, plus release 1.2's 11.9 ps, plus
 1 ps) loses slack. The rest of the stage is unchanged; endpoints that
 swaps cannot then mend get delay cells.
 
+``make eco-hold FLOW_VARIANT=base_eco`` at e87fd7d's stage:
+
+.. code-block:: text
+
+   [INFO FLW-0913] ECO hold: 145 clock-gate enables watched, 2 under 41.2 ps.
+   [INFO FLW-0902] ECO: 22 hold swaps kept of 24 tried on 29 endpoints.
+   ECO hold cell u_seq/eco_hold_048064 BUFx2_ASAP7_75t_SL at (198.558, 106.650) for u_seq/reduce_sites[0]$_DFFE_PP_/D
+   [INFO FLW-0911] ECO hold: 1 delay cells in front of 1 pins, 0 endpoints short of the target before routing.
+   [INFO FLW-0901] ECO: 22 flavour swaps, 1 cells added, 0 moved or resized, 0 removed, 2 nets to reroute.
+   [INFO FLW-0912] ECO: wires of 180111 untouched nets held apart while the global router ran.
+   Took 986 seconds: pin_access
+   [INFO FLW-0904] ECO: cluster 0, 74 nets, window of 468 x 181 gcells.
+   [ERROR DRT-1231] Pin g_reduce\[0\].u_lane/_10288_/CON does not have access point
+       Completing 10% with 0 violations.
+       elapsed time = 00:07:41, memory = 20350.99 (MB).
+
+The swaps are the first attempt's less ``place34235``, whose swap the
+enable watch refused; the endpoint it had served,
+``u_seq/reduce_sites[0]`` (inside ``u_seq``, 1.20 ps, 567 ps of setup),
+got one BUFx2 SL. Besides that cell's two nets, 72 nets of swapped cells
+had no wires after the global router's session (as in ``t_hold10``), so
+the route's window covered most of the block. The router reported
+DRT-1231 on a pin of an untouched cell, went on, and needed 7 min 41 s
+for the first tenth of its first iteration at 20.4 GB; at that pace the
+route would not end within this session's time, so it was stopped. No
+database, sign-off or views came of it.
+
+What the next attempt changes (not yet run to the end):
+
+- Swaps and delay cells in two sessions: the stage with swaps alone
+  writes its database (no route, as in the first attempt), and a second
+  run on that database adds the delay cells alone, so that the global
+  router's session sees no swapped cell. A trial of this
+  (``ECO_HOLD_CELLS=0``, then ``ECO_HOLD_SWAPS=0``, in a scratch
+  checkout) was started at the end of this session; its outcome is not
+  recorded here.
+- DRT-1231: destroy the wires of the nets at the pin that has no access
+  point and route them with the changed ones, as 'signoff help closing'
+  advises.
+
 Trial t_hold10: delay cells and their route
 -------------------------------------------
 

@@ -43,9 +43,11 @@ release 1.2 and goals of 6 ps hold and release 1.2's setup. Its first run
 (`base_eco_hold`, 23 swaps, no cell added) met the hold goal (+6.64 ps at
 FF, frozen clean) but failed the setup goal (+10.87 ps against 11.89 ps,
 on a clock-gate enable that the stage's timer reads 28.3 ps looser than
-sign-off). The second attempt, which guards those enables, is described
-in the run record Hold margin ECO with where it stands. No release 1.3
-exists yet.
+sign-off). The second attempt guards those enables; it needed one delay
+cell, and its route, which also had to take 72 nets of swapped cells
+that had lost their wires, spread over most of the block and was
+stopped as too slow to end within the session. No release 1.3 exists
+yet; the run record Hold margin ECO says what the next attempt changes.
 
 ## Targets and results
 
