@@ -272,19 +272,55 @@ standard cells after synthesis, macros apart.
      - pass (drc, lvs, routing)
      - 141,650 synthesized / 24,911 placed
      - :doc:`release`
-   * - ``t_fix_base_hold``, ``t_hold10``, ``base_eco_hold``: the hold
-       margin ECO on release 1.2's routed database (target 6.5 ps, a
-       trial at 10 ps, and the run for release 1.3)
+   * - ``t_fix_base_hold``, ``t_hold10``: the hold margin ECO on a copy of
+       release 1.2's routed database (target 6.5 ps; a trial at 10 ps)
      - as ``base``
-     - hold margin ECO; ``base_eco_hold`` also the final stage
+     - hold margin ECO; ``t_hold10`` stopped in its route
      - 9.9 unchanged (stage's timing)
      - 0
-     - +1.1 to +6.6 ps at FF (6.5 ps target, 23 swaps); see the record
-       for 10 ps
+     - +1.1 to +6.6 ps at FF with 23 swaps (6.5 ps); 10 ps: 262 swaps
+       and 14 delay cells
      - not changed with swaps alone
-     - ``base_eco_hold``: no wire changed
-     - 23 swaps, no cell added (6.5 ps); 262 swaps and 14 delay cells
-       (10 ps)
+     - ``t_hold10``: 1,196 nets of swapped cells without wires, route
+       over the whole block, stopped
+     - no cell added (6.5 ps); 14 BUFx2 SL (10 ps)
+     - :doc:`hold_eco`
+   * - ``base_eco_hold``, first attempt (74f9fb8; kept as
+       ``base_eco_hold_a1``)
+     - 4c9d637 (RTL), flow of 74f9fb8
+     - hold margin ECO (23 swaps), final stage, ``rbi_hold`` sign-off:
+       SIGNOFF FAIL on the setup goal alone; views
+     - +10.9 SS (sign-off; goal at least +11.9)
+     - 0
+     - +9.3 / +10.8 / +6.64 ps at SS / TT / FF, both modes (sign-off)
+     - not changed; frozen: 0 cells added, 23 resized, 0 moved, 0 nets
+       rerouted
+     - pass (drc, lvs, routing)
+     - 141,650 synthesized / 24,911 placed
+     - :doc:`hold_eco`
+   * - ``base_eco`` and ``base_eco_hold`` in the clean clone at a0e4b11
+       (``make signoff``)
+     - 4c9d637 (RTL), flow of a0e4b11
+     - ECO stage, own checks, ``rbi`` SIGNOFF PASS (28 passed), hold ECO
+       and its final stage; stopped in the ``rbi_hold`` sign-off
+     - as release 1.2 and the first attempt (same MD5 of both routed
+       databases)
+     - 0
+     - as above
+     - not changed
+     - ``rbi``: pass
+     - as above
+     - :doc:`hold_eco`
+   * - ``base_eco_hold``, second attempt (e87fd7d)
+     - 4c9d637 (RTL), flow of e87fd7d
+     - hold margin ECO: 22 swaps and one delay cell; route stopped in its
+       first iteration
+     - not reached
+     - not reached
+     - not reached
+     - 74 nets to route over 468 x 181 gcells
+     - DRT-1231 reported on an untouched pin
+     - one BUFx2 SL added
      - :doc:`hold_eco`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
