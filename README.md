@@ -13,7 +13,8 @@ scan, placement, clock and ECO hooks.
 ![Placement](doc/placed.png)
 
 Placement of release 1.1 on its final database after the ECO stage
-(`base_eco/6_final.odb` of the clean clone), drawn by
+(`base_eco/6_final.odb` of the clean clone; release 1.2 has the same
+placement and differs by swaps in place), drawn by
 `scripts/draw_placement.py`; filler and tap cells are left white. Macros are
 dark grey: four pairs along the north edge and the constants column, split
 by a 2.16 um gap, at the north-east corner. The rotation engine lies under
@@ -26,8 +27,11 @@ the two share their placement and differ by swaps in place.
 `make signoff` on a clean clone, in a folder with the lock beside it,
 brought to c5d8f7f after detailed routing, gave SIGNOFF PASS at `rbi` (28
 checks passed, the lock compared, none open) on its variant `base_eco`,
-the routed database after the ECO stage. Its figures are recorded in the
-release commit (runs/release.rst, Release 1.2). Release 1.1 (commit
+the routed database after the ECO stage. Release 1.2 is commit 87fb103,
+which records those figures; `signoff run --release` on the same
+database, in a checkout of that commit with the lock beside it, gave
+SIGNOFF PASS with the release bars (29 passed, lock and record passed;
+runs/release.rst, Release 1.2). Release 1.1 (commit
 1b23a52) and 1.0 (11bdfef) are recorded there too. On another machine,
 `make signoff` from a clean clone of 03635b5 had stopped in the ECO stage
 (FLW-0907, the wires of two nets changed after a setup swap); the stage
@@ -122,8 +126,15 @@ runs/closure.rst.
   port skew 44.2 ps at FF against 47.15 ps, worst slew 315.5 ps at SS
   against 320 ps. A top that sees its own hold 4 to 6 ps worse than a
   block alone needs that margin inside the block; the ECO stage aims at
-  1 ps of hold, and the hold margin ECO (`make eco-hold`) is the change
-  that adds it.
+  1 ps of hold, and the hold margin ECO (`make eco-hold`, `make
+  signoff-hold`) is the change that adds it: not yet signed off, since its
+  first attempt missed the setup goal by 1.0 ps and its second did not
+  finish its route.
+- The ECO stages' timer and sign-off disagree on clock-gate enables: the
+  path that bounds release 1.2's setup (`u_seq/body_sites[0]` to
+  `g_reduce[1].u_gate` ENA) reads 40.16 ps in the stage and 11.89 ps in
+  sign-off. Which setting makes the 28.3 ps was not found; the hold stage
+  now guards the enables by that gap.
 - Routes of one placement differ between runs on different machines
   (run record Route spread): the tools set the database's cell order
   differently there, from the same input. Only two of the three routes
@@ -148,11 +159,17 @@ runs/closure.rst.
   nets of swapped cells without wires before the global router's
   incremental session ended, so that their route spanned the block; it
   filled memory once and was stopped both times (run record Hold margin
-  ECO). Where the wires go was not found.
+  ECO). The second hold attempt on the release database (22 swaps, one
+  delay cell) lost the wires of 72 such nets, reported DRT-1231 on an
+  untouched pin and was stopped in its first iteration. Where the wires
+  go was not found; the next attempt splits swaps and delay cells into
+  two sessions.
 - The timing views of the macros are typical only, so every path through
   an SRAM is an estimate, as is the macro power.
 
-signoff/pending is empty. The block is flat, so flat timing across levels
+signoff/pending holds one row, for the hold margin ECO's configuration
+(`rbi_hold:goals:setup_slack_ns`, its first attempt's setup); nothing of
+`rbi` is open. The block is flat, so flat timing across levels
 does not apply.
 
 ## Hand-off views
