@@ -273,3 +273,19 @@ user time), with nothing else running: model tests (12 passed), lock
 (not applicable in that folder), design, bench, coverage and mutants, the
 four-state run, the flow check, ``signoff run --early`` (PARTIAL, 4
 passed), the floorplan check and the scan shift through 8 chains.
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of e87fd7d passed in
+14 minutes 18 seconds beside the hold ECO's sign-off, route and the
+clean clone's ``make signoff``; a first try on that commit had failed when
+the disk filled (``tapcell.tcl``: iostream error on writing the
+database), and was run again after old run folders were removed.
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 351a611 passed in
+10 minutes 33 seconds of wall time (33 minutes of user time), beside a
+hold ECO trial (4 threads) and an ECO stage test (4 threads): model
+tests (12 passed), lock, design, bench, coverage and mutants, the
+four-state run, the flow check, ``signoff run --early`` (PARTIAL, 5
+passed), the floorplan check and the scan shift through 8 chains. The
+lock was compared there, since the clone's folder had a copy of the lock
+beside it.
+

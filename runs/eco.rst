@@ -376,3 +376,12 @@ was seen to fail on a database whose wires had really changed. With the
 fix (variants ``t_fix_base`` and ``t_fix_r5``, run record Route spread)
 the setup swaps ran to the end on both routes with no wire changed.
 
+The closure check (FLW-0908) was seen to fail once on a bad input: the
+stage on the clean clone's route with a hold target of -100 ps (variant
+``t_closure_fail``, ``ECO_HOLD_MARGIN=-100``), so that no hold swap was
+tried, stopped after writing with
+
+.. code-block:: text
+
+   [ERROR FLW-0908] ECO: hold slack at the fast corner is still negative (-2.6 ps).
+
