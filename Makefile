@@ -223,14 +223,23 @@ SIGNED_HOLD = $(ECO_VARIANT)_hold
 # variant, extract its routed database in a run of their own and then run
 # their script on it.
 STAGE_RESULTS = $(WORK_HOME)/results/asap7/rbi/$(STAGE_VARIANT)
-.PHONY: eco eco-hold
+# The hold margin ECO runs its script twice, each in a session of its own:
+# swaps alone into V_hold_swaps, then delay cells alone from there into
+# V_hold (flow/eco_hold.tcl, SWAPS).
+.PHONY: eco eco-hold eco-hold-swaps eco-hold-cells
+eco-hold:
+	ECO_HOLD_CELLS=0 $(MAKE) --no-print-directory eco-hold-swaps
+	ECO_HOLD_SWAPS=0 $(MAKE) --no-print-directory eco-hold-cells FLOW_VARIANT=$(HOLD_VARIANT)_swaps HOLD_OUT=$(HOLD_VARIANT)
 eco: STAGE_VARIANT = $(ECO_VARIANT)
 eco: STAGE_SCRIPT = $(ROOT)/flow/eco.tcl
 eco: STAGE_LOG = 5_4_eco
-eco-hold: STAGE_VARIANT = $(HOLD_VARIANT)
-eco-hold: STAGE_SCRIPT = $(ROOT)/flow/eco_hold.tcl
-eco-hold: STAGE_LOG = 5_5_eco_hold
-eco eco-hold: setup
+eco-hold-swaps: STAGE_VARIANT = $(HOLD_VARIANT)_swaps
+eco-hold-swaps: STAGE_SCRIPT = $(ROOT)/flow/eco_hold.tcl
+eco-hold-swaps: STAGE_LOG = 5_5_eco_hold
+eco-hold-cells: STAGE_VARIANT = $(HOLD_OUT)
+eco-hold-cells: STAGE_SCRIPT = $(ROOT)/flow/eco_hold.tcl
+eco-hold-cells: STAGE_LOG = 5_5_eco_hold
+eco eco-hold-swaps eco-hold-cells: setup
 	rm -rf $(STAGE_RESULTS)
 	mkdir -p $(STAGE_RESULTS)
 	rm -f $(WORK_HOME)/objects/asap7/rbi/$(STAGE_VARIANT)/5_4_eco_*.spef

@@ -159,7 +159,17 @@ foreach row $rows_before { puts $listing [join $row "\t"] }
 close $listing
 
 # SWAPS
-hold_swap_pass $setup_floor
+# make eco-hold runs this stage twice: swaps alone first (ECO_HOLD_CELLS=0),
+# then, on that database in a session of its own, delay cells alone
+# (ECO_HOLD_SWAPS=0). With swaps and new cells in one session, the nets of
+# the swapped cells lost their wires before the route (72 nets in the
+# second attempt); in two sessions only the new cell's two nets were
+# routed (run record Hold margin ECO).
+set do_swaps [expr {[env_var_exists_and_non_empty ECO_HOLD_SWAPS] ? $::env(ECO_HOLD_SWAPS) : 1}]
+set do_cells [expr {[env_var_exists_and_non_empty ECO_HOLD_CELLS] ? $::env(ECO_HOLD_CELLS) : 1}]
+if {$do_swaps} {
+  hold_swap_pass $setup_floor
+}
 utl::info FLW 902 "ECO: $hold_swaps hold swaps kept of $hold_tried tried on $hold_endpoints endpoints."
 
 # DELAY CELLS AT THE CAPTURE PIN
@@ -170,7 +180,7 @@ set reroute_nets {}
 set buffered {}
 set short {}
 set added_cells 0
-set rows [hold_endpoints $hold_margin]
+set rows [expr {$do_cells ? [hold_endpoints $hold_margin] : {}}]
 if {[llength $rows] > 0} {
   set netlist_changed 1
   set locked [free_sites $block]

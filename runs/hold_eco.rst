@@ -195,45 +195,40 @@ for the first tenth of its first iteration at 20.4 GB; at that pace the
 route would not end within this session's time, so it was stopped. No
 database, sign-off or views came of it.
 
-What the next attempt changes (not yet run to the end):
+Third try, two sessions (not run to the end)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Swaps and delay cells in two sessions: the stage with swaps alone
-  writes its database (no route, as in the first attempt), and a second
-  run on that database adds the delay cells alone, so that the global
-  router's session sees no swapped cell. A trial of this
-  (``ECO_HOLD_CELLS=0``, then ``ECO_HOLD_SWAPS=0``, in a scratch
-  checkout) was started at the end of this session; its outcome is not
-  recorded here.
+``make eco-hold`` now runs the stage twice, each in a session of its
+own: swaps alone (``ECO_HOLD_CELLS=0``) into ``V_hold_swaps``, then delay
+cells alone (``ECO_HOLD_SWAPS=0``) from there into ``V_hold``. It ran, in a
+scratch checkout of 2db5211 with that change, on release 1.2's database:
+
+.. code-block:: text
+
+   swaps session:  [INFO FLW-0902] ECO: 22 hold swaps kept of 24 tried on 29 endpoints.
+                   [INFO FLW-0901] ECO: 22 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+                   nets rerouted 0, other nets whose wires changed 0; fast hold 1.1 -> 1.2 ps, slow setup 9.9 -> 9.9 ps
+   cells session:  ECO hold cell u_seq/eco_hold_048064 BUFx2_ASAP7_75t_SL at (198.558, 106.650) for u_seq/reduce_sites[0]$_DFFE_PP_/D
+                   [INFO FLW-0901] ECO: 0 flavour swaps, 1 cells added, 0 moved or resized, 0 removed, 2 nets to reroute.
+                   [INFO FLW-0912] ECO: wires of 180221 untouched nets held apart while the global router ran.
+                   [INFO FLW-0904] ECO: cluster 0, 2 nets, window of 24 x 24 gcells.
+                   [ERROR DRT-1231] Pin g_rebuild\[0\].u_lane/label\[5\]$_DFFE_PP_/SE does not have access point
+
+Split this way, no net lost its wires: only the new cell's two nets went
+to the router, in a window of 24 x 24 gcells. The router again reported
+DRT-1231, on a scan-enable pin of an untouched register far from the
+window, went on into its first iteration and grew to 48 GB in about five
+minutes without a progress line; it was stopped before memory ran out.
+
+What the next attempt needs:
+
 - DRT-1231: destroy the wires of the nets at the pin that has no access
   point and route them with the changed ones, as 'signoff help closing'
-  advises.
-
-Trial t_hold10: delay cells and their route
--------------------------------------------
-
-To run the delay-cell path, the stage ran on a byte-identical copy of
-release 1.2's routed database (``t_fix_base``) with a 10 ps target
-(``ECO_HOLD_TARGET=10``):
-
-- The first try stopped at the first delay cell: ``insert_buffer``'s own
-  legalizing of the new cell crashed (SIGFPE in
-  ``dpl::Opendp::pointOffMacro``). The stage now runs the detailed placer
-  once, with every cell locked, before it adds cells, which sets up the
-  placer's grid.
-- The second try reached the route: 263 hold swaps on 280 endpoints, 14
-  delay cells (all BUFx2 SL), 28 nets to reroute. After the global
-  router ended its incremental session, 1,196 more nets had no wires, and
-  the cluster to route held 1,224 nets over the whole block (538 x 299
-  gcells). Memory and swap filled, and the run was stopped.
-- The wires of every untouched net are now detached while the global
-  router ends its session and attached again after. The third try still
-  found 1,224 nets to route, so the wires of those nets were gone before
-  that point; the step that drops them (a swap, the placer's runs or the
-  insertion, with the incremental session open) was not found. That try
-  was stopped before its route to free memory for the release runs.
-
-So no delay cell has yet been routed to the end on this block, and the
-stage's route is safe only with few swaps.
+  advises ("40 hold buffers then routed clean in 15 minutes"), and find
+  why the router's pin access, run on every cell, leaves that pin without
+  one.
+- Then the cells session's final stage, ``signoff run
+  signoff/rbi_hold.toml`` and release 1.3.
 
 make signoff in the clean clone at a0e4b11
 ------------------------------------------

@@ -50,8 +50,10 @@ on a clock-gate enable that the stage's timer reads 28.3 ps looser than
 sign-off). The second attempt guards those enables; it needed one delay
 cell, and its route, which also had to take 72 nets of swapped cells
 that had lost their wires, spread over most of the block and was
-stopped as too slow to end within the session. No release 1.3 exists
-yet; the run record Hold margin ECO says what the next attempt changes.
+stopped as too slow to end within the session. A third try in two
+sessions (swaps, then the delay cell) routed only the new cell's nets but
+met DRT-1231 and was stopped too. No release 1.3 exists yet; the run
+record Hold margin ECO says what the next attempt needs.
 
 ## Targets and results
 
@@ -161,9 +163,12 @@ runs/closure.rst.
   filled memory once and was stopped both times (run record Hold margin
   ECO). The second hold attempt on the release database (22 swaps, one
   delay cell) lost the wires of 72 such nets, reported DRT-1231 on an
-  untouched pin and was stopped in its first iteration. Where the wires
-  go was not found; the next attempt splits swaps and delay cells into
-  two sessions.
+  untouched pin and was stopped in its first iteration. `make eco-hold`
+  now runs swaps and delay cells in two sessions, after which only the
+  new cell's two nets went to the router (24 x 24 gcells); the router
+  again reported DRT-1231 on an untouched pin and grew to 48 GB, and was
+  stopped. Handling DRT-1231 as 'signoff help closing' advises is the
+  next step.
 - The timing views of the macros are typical only, so every path through
   an SRAM is an estimate, as is the macro power.
 
