@@ -402,7 +402,7 @@ Nothing stands in ``signoff/pending``. What the chip team should know:
 - A hold margin ECO (``make eco-hold``, variant ``base_eco_hold``) raised
   hold at FF to +6.64 ps with 23 swaps and no new cell, but lowered setup
   at SS to +10.9 ps on a clock-gate enable, below release 1.2's, so it is
-  not a release; a second attempt, with one delay cell, did not finish its
+  not a release; later attempts, with one delay cell, did not finish its
   route (run record Hold margin ECO). The hand-off views remain release
   1.2's.
 - The SRAM timing and power views are typical only, so every path through a
