@@ -289,3 +289,7 @@ passed), the floorplan check and the scan shift through 8 chains. The
 lock was compared there, since the clone's folder had a copy of the lock
 beside it.
 
+``.ci/run`` with an empty ``HOME`` on a clean clone of 803c53f (the hold
+ECO in two sessions, records) passed in 10 minutes 53 seconds of wall
+time (34 minutes of user time), with nothing else running.
+

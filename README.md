@@ -86,7 +86,7 @@ another source.
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.19% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.1 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +590.0 ps setup, +97.5 ps hold; APB bank select +215.6 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 10 min 33 s on a clean clone of 351a611 | runs/ci.rst |
+| CI time | near 20 minutes | 10 min 53 s on a clean clone of 803c53f | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
@@ -222,8 +222,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 351a611
-with an empty HOME in 10 minutes 33 seconds.
+installs what it needs and calls it; it passed on a clean clone of 803c53f
+with an empty HOME in 10 minutes 53 seconds.
 
 Other targets:
 
