@@ -203,7 +203,6 @@ signoff-hold: setup
 # are copied and touched in stage order, clock_period.txt first because
 # synthesis depends on it, so that make rebuilds none of them.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
 # The stage extracts the routed database in a run of its own (extraction
 # reorders the wires of the database it reads), then swaps cells in place
 # and routes nothing unless buffers are allowed (ECO_SLEW_BUFFERS,

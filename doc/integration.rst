@@ -12,9 +12,10 @@ power, with the block's supply pins on M9.
 The block is signed off: ``make signoff`` on a clean clone of the
 project gave SIGNOFF PASS at ``rbi`` on its variant ``base_eco`` (the
 routed database after the ECO stage), the database of release 1.2. Its
-port timing, clock tree, power and views equal release 1.1's, whose
-figures some tables below still name; setup at SS is +11.9 ps against
-1.1's +4.3 ps. Figures below come from those sign-offs unless a row says
+clock-tree, power, drop and view figures equal release 1.1's, whose run
+some tables below still name; the port slack tables are release 1.1's and
+were not recomputed for 1.2 (sign-off's port checks passed on both).
+Setup at SS is +11.9 ps against 1.1's +4.3 ps. Figures below come from those sign-offs unless a row says
 otherwise. What
 each port does is specified in the Champlain-RBI interface, and the
 memories in the Champlain-RBI memory map.

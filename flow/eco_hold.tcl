@@ -23,7 +23,6 @@ set route_threads [expr {[env_var_exists_and_non_empty ECO_ROUTE_THREADS] ? $::e
 # timing of a new cell's nets before they are routed has no wire on them.
 set hold_goal 6.0
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 6.5}]
-set slvt_limit 0.28
 # Delay cells, the quickest first. The HB cells are ASAP7's delay buffers;
 # the platform's list of cells not to use bars them with the other
 # fractional drives, and the flow frees them only for hold repair, as
@@ -185,7 +184,6 @@ if {[llength $rows] > 0} {
   set netlist_changed 1
   set locked [free_sites $block]
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  set cells_all [lindex [flavour_counts $block] 0]
   set index 0
   foreach row $rows {
     lassign $row pin_name kind

@@ -323,6 +323,30 @@ standard cells after synthesis, macros apart.
      - one BUFx2 SL added
      - :doc:`hold_eco`
 
+   * - ``base_eco_hold_swaps`` and ``base_eco_hold``, third try of the
+       hold ECO in two sessions (scratch checkout of 2db5211 with the change
+       committed in 457cf09)
+     - 4c9d637 (RTL), flow of 457cf09
+     - swaps session written (22 swaps, no route); cells session stopped
+       in its route
+     - 9.9 unchanged (stage's timing)
+     - 0
+     - +1.2 ps at FF after the swaps (stage's timing)
+     - 2 nets to route over 24 x 24 gcells
+     - DRT-1231 on an untouched scan-enable pin; 48 GB, stopped
+     - one BUFx2 SL added
+     - :doc:`hold_eco`
+   * - ``t_closure_fail``, ECO stage with a -100 ps hold target
+     - as ``base``
+     - ECO stage, stopped by its closure check (FLW-0908) after writing
+     - not recorded
+     - 0
+     - -2.6 ps at FF left
+     - not run
+     - not run
+     - setup swaps only
+     - :doc:`eco`
+
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once
 by mistake, and the tree was then built again with the hook in place. Its

@@ -74,7 +74,7 @@ another source.
 | outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.0% | sign-off goals, placement; floorplan check |
 | core clock | 943 ps at SS | setup +11.9 ps at SS, +183.3 ps at TT, +244.1 ps at FF (release 1.1: +4.3 ps at SS) | sign-off slack |
 | hold | no violation at SS, TT, FF | +9.3 / +10.4 / +1.05 ps, both modes | sign-off slack |
-| port budgets | the specification's, every corner | all met; tightest `site_data` setup +24.4 ps at SS (doc/integration.rst) | sign-off timing tables |
+| port budgets | the specification's, every corner | all met (sign-off's port checks); tightest `site_data` setup +24.4 ps at SS, read from release 1.1's sign-off tables and not recomputed for 1.2 (doc/integration.rst) | sign-off timing tables |
 | clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 34.1 / 39.2 / 44.2 ps at SS / TT / FF; 45.4 ps, none over | sign-off clocks |
 | slew and load | 320 ps at SS | 0 pins over at every corner, worst 315.5 ps (SS) | sign-off electrical |
 | SLVT share | at most 28% | 4.1% | ECO stage summary (clone's `base_eco`) |
