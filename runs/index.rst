@@ -339,9 +339,9 @@ standard cells after synthesis, macros apart.
    * - ``t_closure_fail``, ECO stage with a -100 ps hold target
      - as ``base``
      - ECO stage, stopped by its closure check (FLW-0908) after writing
-     - not recorded
+     - +4.3 to +9.9 (stage's timing)
      - 0
-     - -2.6 ps at FF left
+     - -2.6 ps at FF left (TNS -2.6)
      - not run
      - not run
      - setup swaps only
