@@ -196,8 +196,11 @@ module rbi_seq (
   end
 
   // REDUCE
-  // The lanes start a body as soon as the one before has gone to the lane
-  // sum. Its position word waits here for the body buffer.
+  // The lanes start a body at the launch phase, as the one before goes to
+  // the lane sum, the first body of a step too: one prefetch a frame cannot
+  // have the second body ready by the start that a larger body needs, so a
+  // first body started earlier in the frame would cost the second a frame.
+  // Its position word waits here for the body buffer.
   logic [127:0] reduce_position;
   logic [7:0] reduce_body;
   logic [3:0] reduce_sites;
@@ -208,7 +211,7 @@ module rbi_seq (
   assign reduce_type = reduce_position[100:96];
   assign prefetch_type = position_data[100:96];
 
-  assign lane_start = normal && next_valid && (!reduce_valid || launching) && lanes_idle;
+  assign lane_start = normal && (phase == 5'(LAUNCH_PHASE)) && next_valid && (!reduce_valid || launching) && lanes_idle;
   assign next_taken = lane_start || rebuild_launch;
   assign body_start = lane_start;
   assign body_index = next_body;
