@@ -313,7 +313,11 @@ One body enters the engine every 20 cycles at most, on phase 0 of the
 sequencer's 20-cycle frame, so body ``n`` of a run of entries takes slot
 ``n mod 4`` of the engine's 16-cycle round. With four sites a lane the
 rebuild half of a lane handles one site every five cycles, and the reduce half
-one every three, so a body's sites are reduced within its frame. Every single-port macro has fixed
+one every three, so a body's sites are reduced within its frame. The reduce
+lanes start every body at phase 18, the first body of a step too. The
+prefetch issues once a frame, at phase 18, so a first body started earlier
+would leave the second body's lanes to start at phase 5, too late for the
+launch decision of a body of five sites or more. Every single-port macro has fixed
 slots in the frame: one read and one write for each body-state pair, one
 site-frame read a site with the lanes a cycle apart, and up to four
 type-constant reads. A result that is ready early waits in a write-back
@@ -608,3 +612,10 @@ Changes after the freeze:
      - sign-off setup report of run ``r1`` at SS: the worst path (-133 ps,
        24 of 111 failing endpoints) is the operand add, mapped as a
        20-stage carry chain
+   * - a7864bf
+     - the reduce lanes start every body at the launch phase (18), the
+       first body of a step too
+     - failing throughput test: with a four-site body 0 and eight-site
+       bodies after it, body 1 left 40 cycles after body 0, because body
+       0's lanes started at phase 5 and body 1's prefetch could then issue
+       only at the next phase 18
