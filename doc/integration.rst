@@ -99,22 +99,23 @@ the other and holds it until the other side's echo returns.
      - effect
    * - ``rst_n``
      - ``clk``
-     - 60 ns, both clocks running
+     - six periods of the slower clock (60 ns at the rated clocks), both
+       clocks running
      - Core registers return to their reset values and a running step is
        abandoned. ``site_ready`` and ``pos_valid`` are low from the third
        ``clk`` edge. The memories keep their contents.
    * - ``apb_rst_n``
      - ``apb_clk``
-     - 60 ns, both clocks running
-     - The APB side drops any transfer and holds ``apb_ready``,
-       ``apb_slverr`` and ``apb_rdata`` at 0. Steps and streams go on.
+     - six periods of the slower clock (60 ns at the rated clocks), both
+       clocks running
+     - The APB side drops any transfer still open at the third
+       ``apb_clk`` edge and holds ``apb_ready``, ``apb_slverr`` and
+       ``apb_rdata`` at 0. Steps and streams go on.
 
-The minimum length, six ``apb_clk`` periods, covers three periods of the
-slower clock and the synchronizers on both sides. At power-up the chip must
-assert both resets, with both clocks running, for at least that long. The
-order of release is free, because neither side starts or serves a transfer
-until every reset it sees has ended. The core reset is needed at power-up
-even when only APB will be used. The APB reset clears the handshake on both
+At power-up the chip must assert both resets, with both clocks running, for
+at least the minimum length. The order of release is free, because neither
+side starts or serves a transfer until every reset it sees has ended. The
+core reset is needed at power-up even when only APB will be used. The APB reset clears the handshake on both
 sides, but not the sequencer, the register file's access sequence or the
 store controls. These start unknown, so without a core reset the block could
 start a step of its own, drive the streams and write the macros. The
@@ -217,8 +218,8 @@ Any other address ends with ``apb_slverr``. While a step runs (``BUSY``),
 memory access and writes to ``CONTROL`` and ``BODY_COUNT`` end with
 ``apb_slverr`` and change nothing. A memory write is a read-modify-write of
 its 64-bit half. The core acknowledges it seven core cycles after taking
-the request, within one ``apb_clk`` period, so the clock crossing hides it
-(Champlain-RBI memory map, section APB windows).
+the request, within one ``apb_clk`` period at the rated clocks, so the clock
+crossing hides it (Champlain-RBI memory map, section APB windows).
 
 A core reset affects APB as follows:
 

@@ -87,6 +87,10 @@ Ports
 ``scan_en`` must be low in functional operation. Without scan chains stitched
 (the RTL), ``scan_out`` is 0.
 
+``apb_clk`` may stop while no transfer is under way, and ``clk`` while no
+step runs and no transfer is under way. Both clocks must run while either
+reset is low.
+
 Records
 -------
 
@@ -117,15 +121,19 @@ Records
 During a normal step the block takes, for body ``n``, as many site records as
 the type of ``n`` has sites, in the order of its site frames. Bodies come in
 index order. A record whose body field is not the body expected is used as
-the expected body's next site and sets ``SITE_ERR``. Records accepted after
-the step has taken all it needs are dropped and set ``SITE_ERR``, which can
-happen while ``BUSY`` is still high. ``site_ready`` is low while no normal step runs.
+the expected body's next site and sets ``SITE_ERR``. Records that the step
+does not need are still accepted while it runs, and are dropped and set
+``SITE_ERR``. ``site_ready`` is low while no normal step runs. A record that
+has not been accepted may be withdrawn or changed.
 
 Position records leave by body, then by site number. ``pos_valid`` stays high
 with ``pos_data`` unchanged until the record is taken. The output can send a
 record every cycle. ``pos_ready`` may fall for any number of cycles, and no
 record is lost or repeated. Throughput is one body every 20 cycles at four
-sites a lane (eight sites a body with two lanes).
+sites a lane (eight sites a body with two lanes), with the site source and
+the position sink each keeping up a body's site count of records every 20
+cycles or faster. ``BUSY`` falls one ``clk`` cycle after the step's last
+position record is taken.
 
 Register map
 ------------
@@ -162,7 +170,7 @@ register and memory word is 32 bits.
      - ``BODY_COUNT``
      - RW
      - 0
-     - bits 8:0, bodies in a step, 0 to 256; a written value above 256 (all 32 bits compared) is stored as 256
+     - bits 8:0, bodies in a step, 0 to 256; a written value above 256 (all 32 bits compared, unsigned) is stored as 256
    * - 0x0010
      - ``STEP_COUNT``
      - RO
@@ -200,13 +208,23 @@ register and memory word is 32 bits.
      - entry ``a`` bits 31:0 at 0x9000 + 8 a, bits 63:32 at + 4
 
 Any other address ends the transfer with ``apb_slverr``. Writes to ``ID`` and
-``STEP_COUNT`` are ignored and end with OKAY. Memories are not reset.
+``STEP_COUNT`` are ignored and end with OKAY. Memories are not reset. Bits
+that the map does not name read as 0 and are ignored when written, except
+that a ``BODY_COUNT`` write compares all 32 bits.
+
+A record with a wrong body field sets ``SITE_ERR``, and a sub-rotation with
+``|zeta| > 1/8`` sets ``ANGLE_ERR``, before that body's first position record
+leaves. A record beyond what the step needs sets ``SITE_ERR`` when it
+reaches the head of the input buffer. That is before ``BUSY`` falls, except
+for a record accepted in the last three ``clk`` cycles of the step, whose
+flag can follow the fall of ``BUSY`` by up to three ``clk`` cycles. Software
+that polls ``BUSY`` therefore reads ``STATUS`` once more for the flags.
 
 ``SITE_ERR_BODY`` and ``ANGLE_ERR_BODY`` hold the body of the first error
 after the flag was last clear, and keep it when the flag is cleared. For a
 record with a wrong body field ``SITE_ERR_BODY`` is the body expected; for a
-record beyond what the step needs it is the record's own body field. ``ANGLE_ERR`` is set by a sub-rotation with
-``|zeta| > 1/8``. A write of 1 clears a flag. An error in the same cycle as
+record beyond what the step needs it is the record's own body field. A
+write of 1 clears a flag. An error in the same cycle as
 the clearing write leaves the flag set, with the new body.
 
 Memory contents
@@ -257,8 +275,9 @@ access reads or writes one 32-bit word. A write to a memory is a
 read-modify-write of its 64-bit half, so any order of partial writes leaves
 the other words of an entry intact. The core side acknowledges such a write
 seven ``clk`` cycles after it takes the request, and a register access two,
-both within one ``apb_clk`` period, so a memory write has the wait states
-of a register access or at most one ``apb_clk`` cycle more.
+both within one ``apb_clk`` period at the rated clocks, so a memory write
+then has the wait states of a register access or at most one ``apb_clk``
+cycle more.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -290,8 +309,10 @@ block each reset passes through two flops of its own clock, assertion as well
 as release, and then acts as a synchronous reset. Either reset also clears the
 handshake state on both sides, so no reset causes an access.
 
-The minimum length of each reset is 60 ns (six ``apb_clk`` periods): three
-periods of the slower clock plus the synchronizers on both sides.
+The minimum length of each reset is six periods of the slower clock, 60 ns
+at the rated clocks. It leaves margin over the two synchronizer flops of
+either clock, and the crossing holds each reset for the other side until
+that side's echo returns, so the other side always sees it.
 
 .. list-table::
    :header-rows: 1
@@ -312,10 +333,15 @@ periods of the slower clock plus the synchronizers on both sides.
        effect, and software must write that word again. A transfer that starts while the core is in reset waits, with
        ``apb_ready`` low, until the core is out of reset, and is then served.
    * - ``apb_rst_n`` alone
-     - The APB side drops any transfer, and ``apb_ready``, ``apb_slverr`` and
-       ``apb_rdata`` are 0 until it is out of reset. A write handed to the
-       core before the reset may or may not take effect. Steps and streams
-       go on.
+     - ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 from the third
+       ``apb_clk`` edge after ``apb_rst_n`` falls (two synchronizer flops,
+       then the output register) until the APB side is out of reset. The
+       synchronized reset reaches the APB side only at that edge, so a
+       transfer under way when ``apb_rst_n`` falls, or started in the next
+       two ``apb_clk`` cycles, either ends normally, with ``apb_ready`` high
+       before the third edge, or is dropped. One started in those cycles is
+       always dropped, and a dropped write may or may not take effect.
+       Steps and streams go on.
    * - both
      - Both of the above.
 

@@ -173,10 +173,10 @@ edge    memory write
 The clock crossing hides these cycles. The request toggle takes two
 synchronizer flops and the ``req_valid`` flop on ``clk``, so a write
 toggles the acknowledge at most ten core cycles (9.4 ns) after the request
-toggle and a register access five. Both fit within one ``apb_clk`` period,
-and the acknowledge then passes two ``apb_clk`` flops, so a write ends after
-the same wait states as a register access, or at most one ``apb_clk`` cycle
-later. The APB side holds one transfer and the core takes no new request
+toggle and a register access five. Both fit within one ``apb_clk`` period
+at the rated clocks, and the acknowledge then passes two ``apb_clk`` flops,
+so a write ends after the same wait states as a register access, or at most
+one ``apb_clk`` cycle later. The APB side holds one transfer and the core takes no new request
 until it has answered, so no later access overlaps a write.
 
 Read paths

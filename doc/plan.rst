@@ -285,7 +285,7 @@ velocity are relative to the body's own magnitude.
 
 The design keeps the site torque at F20. Rounding it to F12 put the momentum
 at ten times single precision. Now the momentum error is at most 3.8 LSB of
-its F26 word (3.8e-8 absolute), and the worst relative figure comes from the
+its F26 word (5.7e-8 absolute), and the worst relative figure comes from the
 body with the smallest momentum (``|p|`` = 0.14). The center and site errors are
 those of F20 positions.
 
@@ -550,8 +550,8 @@ toggle's synchronizer cleared, and neither side starts or serves a transfer
 until every reset that it sees and its own echo have ended. The synchronized
 core-reset flag has priority over the acknowledge, and it reaches the APB
 side no later than any acknowledge change that the core reset causes. The
-minimum length of each reset, 60 ns, is three periods of the slower clock
-plus both synchronizers.
+minimum length of each reset is six periods of the slower clock, 60 ns at
+the rated clocks (Champlain-RBI interface, section Resets).
 
 Timing budget
 -------------
