@@ -70,6 +70,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=spacing",
       "+test=mixed",
       "+test=rebuild",
       "+test=axes",

@@ -16,6 +16,7 @@ module rbi_tb;
   localparam int APB_TIMEOUT = 300;             // apb_clk cycles in one transfer
   localparam longint RECORD_TIMEOUT = 6000;     // clk cycles without a position record
   localparam int BUSY_POLLS = 400;
+  localparam int BODY_CYCLES = 20;              // one body every 20 cycles at four sites a lane
 
   // REGISTER MAP
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -1148,6 +1149,53 @@ module rbi_tb;
     end_case(1'b0);
   endtask
 
+  // TEST: BODY SPACING AFTER A SMALL FIRST BODY
+  // Both streams run at full rate, and site_valid is high with the step's
+  // records from before its CONTROL write. The second step runs after an
+  // earlier one, as in a steady workload, and every step is held to the
+  // spacing.
+  function automatic int first_record(input int step, input int body);
+    int position;
+    position = step_pos_start[step];
+    for (int i = 0; i < body; i++)
+      position += body_sites[i];
+    return position;
+  endfunction
+
+  task automatic check_spacing(input int step);
+    longint gap;
+    longint widest;
+    int widest_body;
+    widest = 0;
+    widest_body = 1;
+    for (int body = 1; body < case_bodies; body++) begin
+      gap = taken_cycle[first_record(step, body)] - taken_cycle[first_record(step, body - 1)];
+      if (gap > widest) begin
+        widest = gap;
+        widest_body = body;
+      end
+      if (gap > BODY_CYCLES)
+        fail($sformatf("step %0d: body %0d's first position record left %0d cycles after body %0d's, limit %0d",
+                       step, body, gap, body - 1, BODY_CYCLES));
+    end
+    $display("step %0d: first position records of consecutive bodies at most %0d cycles apart (bodies %0d and %0d)",
+             step, widest, widest_body - 1, widest_body);
+  endtask
+
+  task automatic test_spacing();
+    power_on_reset();
+    read_case(case_name);
+    if (case_steps < 2 || case_kinds[1] || body_sites[0] > 4 || body_sites[1] <= 4)
+      fatal($sformatf("vector set %s needs a normal second step, body 0 of four sites or fewer and body 1 of more",
+                      case_name));
+    start_case(1'b0);
+    for (int step = 0; step < case_steps; step++) begin
+      run_step(step);
+      check_spacing(step);
+    end
+    end_case(1'b0);
+  endtask
+
   // TEST: ONE CASE, WITH STALLS IN THE STALLS RUN
   task automatic test_plain();
     power_on_reset();
@@ -1885,6 +1933,7 @@ module rbi_tb;
       "errors": case_name = "angle";
       "rebuild": case_name = "rebuild";
       "axes": case_name = "axes";
+      "spacing": case_name = "spacing";
       default: case_name = "";
     endcase
     case_other = "order";
@@ -1901,6 +1950,7 @@ module rbi_tb;
     join_none
     case (test_name)
       "workload": test_workload();
+      "spacing": test_spacing();
       "mixed", "rebuild", "axes", "stalls": test_plain();
       "errors": test_errors();
       "apb": test_apb();
