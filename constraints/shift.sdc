@@ -11,7 +11,14 @@ set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 # Every flop takes its scan input and every clock gate is open. Both clocks
 # come from the tester in phase, so paths between them are timed as
 # synchronous, and the lockup latch on a chain that changes clock is checked.
-set_case_analysis 1 [get_ports scan_en]
+# The case value goes on the scan flops' own SE pins, and scan_en stays free
+# at the clock gates. Held at 1 there, it leaves the timer only the gate's
+# falling-edge arc to GCLK, so no flop behind a gate would be clocked. With
+# SE free the gate passes both edges, as it does with scan_en high. The
+# scan flops are swapped in at the floorplan, and a netlist from before that
+# has none, so no pin is held there.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -333,7 +333,11 @@ Shift mode (``constraints/shift.sdc``) has ``scan_en`` high, which also
 opens every clock gate, and both clocks at 10 ns (100 MHz) from the tester,
 in phase. Paths between the clocks are timed as synchronous, the lockup
 latch included, except the handshake's functional crossings, which keep a
-10 ns bound. Every port has 4.5 ns in and out. ``scan_en`` must be low in
+10 ns bound. Every port has 4.5 ns in and out. The constraints hold the
+scan flops' SE pins at 1 and leave ``scan_en`` free at the clock gates,
+because a gate whose SE is held at 1 passes only the falling clock edge in
+the timer. Every gate then passes both edges, every flop is clocked, and
+``scan_en`` is timed into each gate's SE. ``scan_en`` must be low in
 functional operation. The macros are clocked during shift and their chip
 and write enables come from scan flops, so their contents do not survive
 scan.

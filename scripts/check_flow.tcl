@@ -18,19 +18,48 @@ proc fail {text} {
 }
 
 # CONSTRAINTS
-# Every name in each mode's SDC must match something, and the functional SDC
-# must leave no endpoint unconstrained. Shift mode is not held to the latter
-# here, because OpenSTA passes no clock through a clock gate whose test
-# enable is held at 1.
+# Every name in each mode's SDC must match something, and neither mode may
+# leave a register unclocked or an endpoint unconstrained. Each mode is read
+# alone, with the one before it cleared.
 foreach mode {func shift} {
+  sta::clear_sta
   utl::teeStringBegin
   read_sdc $project/constraints/$mode.sdc
   set messages [utl::teeStringEnd]
   foreach line [split $messages "\n"] {
     if {[regexp {WARNING STA|ERROR STA} $line]} { fail "$mode.sdc: $line" }
   }
-  if {$mode eq "func" && ![check_setup -verbose]} {
-    fail "func.sdc: check_setup reports unconstrained or unclocked logic"
+  if {![check_setup -verbose]} {
+    fail "$mode.sdc: check_setup reports unconstrained or unclocked logic"
+  }
+
+  # check_setup takes a clock pin that only one edge reaches as clocked. A
+  # clock gate whose enable is held at 1 passes only the falling edge.
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin arrival_max_rise] eq "-INF" || [get_property $pin arrival_max_fall] eq "-INF"} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    fail "$mode.sdc: [llength $unclocked] register clock pins get no rising or no falling clock edge, first [lindex $unclocked 0]"
+  }
+}
+
+# LOCKUP LATCHES
+# Only shift mode times a chain from apb_clk into clk, through its lockup
+# latch, and shift mode is read last.
+set latches [get_cells -quiet scan_lockup_*]
+if {![llength $latches]} { fail "shift.sdc: no lockup latch in the design" }
+foreach latch $latches {
+  set name [get_full_name $latch]
+  foreach delay {min max} {
+    if {![llength [find_timing_paths -to [get_pins $name/D] -path_delay $delay]]} {
+      fail "shift.sdc: no $delay path into $name"
+    }
+    if {![llength [find_timing_paths -through [get_pins $name/Q] -path_delay $delay]]} {
+      fail "shift.sdc: no $delay path out of $name"
+    }
   }
 }
 
