@@ -37,7 +37,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=
 ORFS = $(ORFS_AT)$(NUM_CORES)
 
-.PHONY: signoff-hold setup synth floorplan global-place place check-floorplan fourstate fourstate-synth scan-shift early ci ci-simulation ci-flow clock-report path-groups memory-slack views signoff eco clean-flow orfs-%
+.PHONY: signoff-hold setup synth floorplan global-place place check-floorplan check-floorplan-final fourstate fourstate-synth scan-shift scan-shift-final early ci ci-simulation ci-flow clock-report path-groups memory-slack views signoff eco clean-flow orfs-%
 
 setup: $(PLATFORM_COPY)/config.mk
 
@@ -94,6 +94,27 @@ scan-shift:
 	rm -rf $(SCAN_DIR)
 	SCAN_DIR=$(SCAN_DIR) $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/scan_trace.tcl RUN_LOG_NAME_STEM=3_3_scan_trace
 	$(ROOT)/scripts/scan_shift.sh $(PLATFORM_COPY) $(SCAN_DIR)
+
+# The same checks on the signed-off variant's final database, whose chains
+# also hold the port, hold and clock tree buffers of the later stages. The
+# shift simulation runs on that database's shift cone, where every other
+# input floats, and on the whole final netlist as handed off.
+FINAL_RESULTS = $(WORK_HOME)/results/asap7/rbi/$(ECO_VARIANT)
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+FINAL_SCAN_DIR := $(ROOT)/build/scan_final
+
+check-floorplan-final: setup
+	test -s $(FINAL_ODB)
+	FLOORPLAN_ODB=$(FINAL_ODB) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan
+
+scan-shift-final: setup
+	rm -rf $(FINAL_SCAN_DIR)
+	test -s $(FINAL_ODB)
+	test -s $(FINAL_NETLIST)
+	SCAN_DIR=$(FINAL_SCAN_DIR) SCAN_ODB=$(FINAL_ODB) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/scan_trace.tcl RUN_LOG_NAME_STEM=6_scan_trace
+	$(ROOT)/scripts/scan_shift.sh $(PLATFORM_COPY) $(FINAL_SCAN_DIR)
+	$(ROOT)/scripts/scan_shift.sh $(PLATFORM_COPY) $(FINAL_SCAN_DIR) $(FINAL_NETLIST)
 
 early: global-place
 	signoff run signoff/rbi.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early -j $(NUM_CORES)
@@ -179,9 +200,10 @@ signoff: setup
 	$(ORFS_AT)$(ROUTE_CORES) route
 	$(MAKE) eco
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
-	$(MAKE) check-floorplan
+	$(MAKE) global-place
+	$(MAKE) check-floorplan-final
 	$(MAKE) fourstate
-	$(MAKE) scan-shift
+	$(MAKE) scan-shift-final
 	$(MAKE) clock-report
 	$(MAKE) memory-slack FLOW_VARIANT=$(ECO_VARIANT)
 	signoff run signoff/rbi.toml -D variant=$(ECO_VARIANT) --out build/signoff -j $(NUM_CORES) --record; verdict=$$?; $(VIEWS_AFTER_SIGNOFF) && exit $$verdict

@@ -1,6 +1,9 @@
 # FLOORPLAN AND SCAN CHECK
-# Holds a placed database to the floorplan and scan targets. Reads
-# FLOORPLAN_ODB, by default the globally placed database. Any miss fails.
+# Holds a placed or final database to the floorplan, scan and threshold
+# voltage targets. Reads FLOORPLAN_ODB, by default the globally placed
+# database. Any miss fails.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set placed [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
 
 set starting_utilization 53.0
@@ -366,35 +369,90 @@ foreach name $plain {
 }
 puts "scan: [llength $scan_flops] scan flops; plain flops (reset synchronizers): [join $plain {, }]"
 
-# The scan input, or a lockup latch's data input, that a net feeds.
-proc next_in_chain {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set master_name [[$inst getMaster] getName]
-    if {($pin eq "SI" && [string match SDFH* $master_name]) || ($pin eq "D" && [string match DLL* $master_name])} {
-      return $inst
+# The next chain element that a net leads to, through buffers and
+# inverters: a scan input, the data input of a lockup latch or the chain's
+# own scan_out port. Returns {kind element cells others}, where kind is
+# flop, latch, port, fork, or empty when the chain stops, cells are the
+# buffers and inverters passed and others are the loads met on the way
+# that are none of these.
+proc next_in_chain {net port_name} {
+  set scan_loads {}
+  set latch_loads {}
+  set others {}
+  set pending [list [list $net {}]]
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    lassign [lindex $pending $index] net path
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq $port_name} { lappend scan_loads [list port $term $path] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master_name [[$inst getMaster] getName]
+      if {$pin eq "SI" && [string match SDFH* $master_name]} {
+        lappend scan_loads [list flop $inst $path]
+      } elseif {$pin eq "D" && [string match DLL* $master_name]} {
+        lappend latch_loads [list latch $inst $path]
+      } elseif {[buffer_or_inverter $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [concat $path [list $inst]]]
+          }
+        }
+      } else {
+        lappend others "[$inst getName]/$pin ($master_name)"
+      }
     }
   }
-  return ""
+  foreach loads [list $scan_loads $latch_loads] {
+    if {[llength $loads] == 1} { return [concat [lindex $loads 0] [list $others]] }
+    if {[llength $loads] > 1} { return [list fork "" {} $others] }
+  }
+  return [list "" "" {} $others]
+}
+
+# Buffers and inverters go by the Liberty functions.
+proc buffer_or_inverter {master_name} {
+  global buffer_like
+  if {![info exists buffer_like($master_name)]} {
+    set cell [sta::find_liberty_cell $master_name]
+    set buffer_like($master_name) [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+  return $buffer_like($master_name)
 }
 
 set ports [lsort -dictionary [lmap term [$block getBTerms] { if {[string match scan_in* [$term getName]]} { $term getName } else continue }]]
 array set seen {}
+array set chain_cells {}
 set lengths {}
 foreach port $ports {
   set chain [string range $port 8 end-1]
+  set scan_out "scan_out\[$chain\]"
   set net [[$block findBTerm $port] getNet]
   set length 0
   set clock ""
   set last ""
   set latched 0
+  set ended 0
   while {$net ne "NULL"} {
-    set inst [next_in_chain $net]
-    if {$inst eq ""} break
+    lassign [next_in_chain $net $scan_out] kind inst cells others
+    foreach cell $cells { incr chain_cells([[$cell getMaster] getName]) }
+    if {$kind eq "port"} {
+      set ended 1
+      break
+    }
+    if {$kind eq "fork"} {
+      fail "chain $chain forks after net [$net getName]"
+      break
+    }
+    if {$kind eq ""} {
+      fail "chain $chain stops at net [$net getName], which meets no scan input; other loads: [join [lrange $others 0 5] {, }]"
+      break
+    }
     if {[info exists seen($inst)]} { fail "chain $chain loops at [$inst getName]"; break }
     set seen($inst) 1
-    if {[string match DLL* [[$inst getMaster] getName]]} {
+    if {$kind eq "latch"} {
       set latched 1
       set net [[$inst findITerm Q] getNet]
       continue
@@ -409,9 +467,10 @@ foreach port $ports {
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$last eq "" || [[$last findITerm QN] getNet] ne [$scan_out getNet]} {
-    fail "chain $chain does not end on scan_out\[$chain\]"
+  if {!$ended} {
+    fail "chain $chain does not end on $scan_out"
+  } elseif {$last eq ""} {
+    fail "chain $chain has no scan flop"
   } elseif {[$last getModule] ne "NULL" && [string match rbi_sync* [[$last getModule] getName]]} {
     fail "chain $chain ends on synchronizer flop [$last getName]"
   }
@@ -419,6 +478,8 @@ foreach port $ports {
 }
 set covered [llength [lsearch -all -glob [lmap inst $scan_flops { info exists seen($inst) }] 1]]
 puts "chains: [llength $ports], lengths [join $lengths { }]"
+set chain_masters [lmap name [lsort [array names chain_cells]] { list $name $chain_cells($name) }]
+puts "buffers and inverters on the chains: [expr {[llength $chain_masters] ? [join $chain_masters {, }] : "none"}]"
 if {[llength $ports] != 8} { fail "[llength $ports] scan chains, expected 8" }
 if {$covered != [llength $scan_flops]} { fail "[expr {[llength $scan_flops] - $covered}] scan flops are on no chain" }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
@@ -429,15 +490,21 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 set counts(L) 0
 set counts(R) 0
 set counts(SL) 0
+set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { incr counts($flavour) }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    incr counts($flavour)
+  } else {
+    lappend unknown [$master getName]
+  }
 }
+if {[llength $unknown]} { fail "[llength $unknown] cells of no known threshold voltage: [join [lrange [lsort -unique $unknown] 0 5] {, }]" }
 set cells [expr {$counts(L) + $counts(R) + $counts(SL)}]
 set slvt [expr {$cells ? 100.0 * $counts(SL) / $cells : 0}]
 puts [format "cells: %d (LVT %d, RVT %d, SLVT %d = %.1f%%)" $cells $counts(L) $counts(R) $counts(SL) $slvt]
-if {$slvt > $slvt_limit} { fail [format "SLVT is %.1f%% of the cells, over %.0f%%" $slvt $slvt_limit] }
+if {$slvt > $slvt_limit} { fail [format "SLVT is %.1f%% of the cells, over %g%%" $slvt $slvt_limit] }
 
 if {[llength $failures]} {
   puts "Floorplan check: [llength $failures] failed"

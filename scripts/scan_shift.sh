@@ -10,6 +10,9 @@ platform=$1
 scan=$2
 netlist=${3:-$scan/rbi_shift.v}
 root=$(cd "$(dirname "$0")/.." && pwd)
+# Each netlist's build and log are named after it, so that the shift cone
+# and the full netlist can be run from one trace.
+run=$scan/$(basename "$netlist" .v)
 
 for file in "$scan/chains.txt" "$netlist"; do
   if [ ! -s "$file" ]; then
@@ -27,18 +30,24 @@ fi
 
 # BUILD
 chains=$(grep -vc '^#' "$scan/chains.txt")
-if ! iverilog -g2012 -I "$root" -s rbi_scan_shift_tb -P rbi_scan_shift_tb.CHAINS="$chains" -o "$scan/shift.vvp" \
-    "$models" "$netlist" "$root"/models/*.sv "$root/tb/rbi_scan_shift_tb.sv" >"$scan/compile.log" 2>&1; then
-  grep -v 'sorry: ifnone\|Timing checks are not supported' "$scan/compile.log" | head -20
-  echo "SCAN SHIFT FAIL: compile, see $scan/compile.log"
+if ! iverilog -g2012 -I "$root" -s rbi_scan_shift_tb -P rbi_scan_shift_tb.CHAINS="$chains" -o "$run.vvp" \
+    "$models" "$netlist" "$root"/models/*.sv "$root/tb/rbi_scan_shift_tb.sv" >"$run.compile.log" 2>&1; then
+  grep -v 'sorry: ifnone\|Timing checks are not supported' "$run.compile.log" | head -20
+  echo "SCAN SHIFT FAIL: compile of $netlist, see $run.compile.log"
   exit 1
 fi
 
 # RUN
-vvp -n "$scan/shift.vvp" +chains="$scan/chains.txt" >"$scan/shift.log" 2>&1
+# The run is zero-delay except for the 50 ps on flop and latch outputs, so
+# every flop sees a clock edge at the same time however many clock tree
+# buffers and gates stand in front of it, and captures before any output
+# moves. Unit delays would turn the tree's depth into skew, and SDF is not
+# needed because hold on the shift paths is timed in sign-off.
+echo "SCAN netlist $netlist"
+vvp -n "$run.vvp" +chains="$scan/chains.txt" >"$run.log" 2>&1
 status=$?
-grep '^SCAN' "$scan/shift.log"
-if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$scan/shift.log"; then
-  echo "SCAN SHIFT FAIL (exit $status), see $scan/shift.log"
+grep '^SCAN' "$run.log"
+if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$run.log"; then
+  echo "SCAN SHIFT FAIL (exit $status), see $run.log"
   exit 1
 fi

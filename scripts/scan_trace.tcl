@@ -47,8 +47,11 @@ proc output_iterm {inst} {
 # The next chain element on a net, through buffers and inverters: a scan
 # input, the chain's own scan_out port, or else the data input of a lockup
 # latch. Returns {element pin path inverters}; element is "" when the chain
-# stops and "fork" when it branches.
+# stops and "fork" when it branches. The other loads met on the way are
+# left in others_met for the report of a broken chain.
 proc next_element {net port_name} {
+  global others_met
+  set others_met {}
   set scan_loads {}
   set latch_loads {}
   set pending [list [list $net {} 0]]
@@ -73,7 +76,12 @@ proc next_element {net port_name} {
             lappend scan_loads [list $inst SI $path $inverters]
           } elseif {$pin eq "D" && [[$inst getMaster] findMTerm SI] eq "NULL"} {
             lappend latch_loads [list $inst D $path $inverters]
+          } else {
+            lappend others_met "[$inst getName]/$pin ([[$inst getMaster] getName])"
           }
+        }
+        default {
+          lappend others_met "[$inst getName]/$pin ([[$inst getMaster] getName])"
         }
       }
     }
@@ -104,9 +112,14 @@ foreach port $ports {
   set inverting 0
   set ended 0
   set broken ""
+  array unset path_masters
+  array set path_masters {}
   while {$net ne "NULL"} {
     lassign [next_element $net $scan_out] element pin path inverters
-    foreach inst $path { dict set keep $inst 1 }
+    foreach inst $path {
+      dict set keep $inst 1
+      incr path_masters([[$inst getMaster] getName])
+    }
     incr buffers [llength $path]
     incr inverting $inverters
     if {$element eq "port"} {
@@ -118,7 +131,8 @@ foreach port $ports {
       break
     }
     if {$element eq ""} {
-      set broken "stops at net [$net getName]"
+      set broken "stops at net [$net getName], which meets no scan input through buffers and inverters"
+      if {[llength $others_met]} { append broken "; other loads: [join [lrange $others_met 0 5] {, }]" }
       break
     }
     if {[dict exists $keep $element]} {
@@ -144,14 +158,56 @@ foreach port $ports {
   }
   set parity [expr {$inverting % 2}]
   puts "Chain $chain: $flops flops, $latches lockup latches, $buffers buffers and inverters, $inverting inverting stages"
+  if {$buffers} {
+    puts "Chain $chain buffers and inverters: [join [lmap name [lsort [array names path_masters]] { list $name $path_masters($name) }] {, }]"
+  }
   lappend lines "$chain $flops $parity $inverting $latches $buffers"
+}
+
+# OFF THE CHAINS
+# A scan flop that no chain reaches is named with the cell that drives its
+# scan input, through buffers and inverters. Those driven by anything but
+# another scan flop show where a chain was cut.
+set off_chain 0
+set foreign {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SI]
+  if {$iterm eq "NULL" || [cell_class [$inst getMaster]] ne "state" || [dict exists $keep $inst]} continue
+  incr off_chain
+  set driver "nothing"
+  set from_flop 0
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set source ""
+    foreach term [$net getBTerms] { set source "port [$term getName]" }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set source $candidate }
+    }
+    if {$source eq ""} break
+    if {[string match "port *" $source]} {
+      set driver $source
+      break
+    }
+    set driver_inst [$source getInst]
+    set driver "[$driver_inst getName] ([[$driver_inst getMaster] getName])"
+    set from_flop [expr {[$driver_inst findITerm SI] ne "NULL"}]
+    if {[cell_class [$driver_inst getMaster]] ni {buffer inverter}} break
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  if {!$from_flop} { lappend foreign "[$inst getName] from $driver" }
+}
+if {$off_chain} {
+  puts "Scan flops on no chain: $off_chain"
+  puts "Their scan inputs driven by other than a scan flop: [expr {[llength $foreign] ? [join [lrange $foreign 0 4] {; }] : "none"}]"
 }
 
 set file [open $out_dir/chains.txt w]
 puts $file "# chain flops parity inverting_stages lockup_latches buffers"
 puts $file [join $lines "\n"]
 close $file
-if {$failures} { utl::error FLW 562 "$failures scan chains do not run from scan_in to scan_out." }
+if {$failures || $off_chain} {
+  utl::error FLW 562 "$failures of [llength $ports] scan chains do not run from scan_in to scan_out, and $off_chain scan flops are on no chain."
+}
 
 # SHIFT CONE
 # The simulation keeps the chains, the logic behind their clock and scan
