@@ -293,3 +293,13 @@ beside it.
 ECO in two sessions, records) passed in 10 minutes 53 seconds of wall
 time (34 minutes of user time), with nothing else running.
 
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of dbbd58a (the
+throughput mend and its test, shift mode's new constraints and flow
+checks, the final-database checks in ``make signoff``) passed in 10
+minutes 39 seconds of wall time, beside the full flow's global route (8
+threads): model tests (12 passed), design, bench (15 of 15), coverage and
+mutants, the four-state run, the flow check with shift mode under the
+unclocked and unconstrained check, ``signoff run --early`` (PARTIAL, 4
+passed), the floorplan check and the scan shift through 8 chains. The lock
+was not applicable there (no lock beside the clone's folder).
