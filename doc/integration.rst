@@ -9,14 +9,13 @@ clocks, resets and scan sit on the south edge. Signals use M1 to M7, a third
 of the M7 tracks stay free for the tile's broadcast, and M8 and M9 carry
 power, with the block's supply pins on M9.
 
-The block is signed off: ``make signoff`` on a clean clone of the
-project gave SIGNOFF PASS at ``rbi`` on its variant ``base_eco`` (the
-routed database after the ECO stage), the database of release 1.2. Its
-clock-tree, power, drop and view figures equal release 1.1's, whose run
-some tables below still name; the port slack tables are release 1.1's and
-were not recomputed for 1.2 (sign-off's port checks passed on both).
-Setup at SS is +11.9 ps against 1.1's +4.3 ps. Figures below come from those sign-offs unless a row says
-otherwise. What
+Figures below come from the sign-off of the current layout's variant
+``base_eco`` (the routed database after the ECO stage, built from the RTL
+of a7864bf) unless a row says otherwise. That sign-off failed on one pin
+over the slew limit at SS and passed every other check (Open items); the
+last layout that signed off in full is release 1.2's. The port slack
+tables are release 1.1's and were not recomputed for either layout
+(sign-off's port checks passed on all three). What
 each port does is specified in the Champlain-RBI interface, and the
 memories in the Champlain-RBI memory map.
 
@@ -57,21 +56,21 @@ one tree from its south pin, and ``apb_clk`` has its own.
      - port-register skew, SS / TT / FF (sign-off)
    * - ``clk``
      - 943 ps
-     - 583.5 to 648.1 ps, mean 614.7 ps
-     - 531.0 / 399.7 / 326.4 ps
-     - 34.1 / 39.2 / 44.2 ps, limit 47.15 ps
+     - 618.8 to 685.8 ps, mean 652.7 ps
+     - 558.2 / 420.8 / 343.9 ps
+     - 46.1 / 45.3 / 47.0 ps, limit 47.15 ps
    * - ``apb_clk``
      - 10 ns
-     - 249.2 to 274.1 ps, mean 263.9 ps
-     - 218.7 / 158.2 / 125.1 ps
-     - 12.6 / 10.0 / 8.6 ps, limit 500 ps
+     - 281.3 to 297.4 ps, mean 290.1 ps
+     - 237.0 / 172.6 / 137.3 ps
+     - 17.4 / 15.3 / 14.0 ps, limit 500 ps
 
 The clock report (``make clock-report``) reads the tree's database with
-placement parasitics. Over all registers it gave ``clk`` 582.1 to 692.8 ps
-and ``apb_clk`` 249.2 to 274.1 ps (``base``, the same figures as ``r5``).
+placement parasitics. Over all registers it gave ``clk`` 614.3 to 692.5 ps
+and ``apb_clk`` 273.6 to 297.4 ps (``base``).
 The port-register skew is the largest distance of a port register's
-arrival from the mean; at FF it is 44.2 ps against 47.15 ps, with
-``u_site_in/input_record[14]`` the latest. Sign-off reads the routed database with
+arrival from the mean; at FF it is 47.0 ps against 47.15 ps, with
+``u_site_in/input_record[2]`` the latest. Sign-off reads the routed database with
 extracted parasitics. The two clocks are asynchronous, and the block times
 the handshake between them with a one-period bound and no hold check
 (``constraints/func.sdc``). In scan shift both clocks run at 10 ns, in phase.
@@ -245,8 +244,8 @@ No shape of the block lies in a stripe. The floorplan check holds the
 supply wires and pins to that on the placed database, and a search of the
 routed DEF of ``r4`` found no M7 wire and no via pad on M7 in a stripe. The
 block uses little M7 of its own, the via stacks from M6 to M8 outside the
-stripes and 2,727 um of signal wire (``base_eco``; 0.77% of the layer at
-global route in ``r5``). The LEF abstract leaves M7 open over the stripes,
+stripes and 3,219 um of signal wire (``base_eco``; 0.86% of the layer at
+global route). The LEF abstract leaves M7 open over the stripes,
 and its check passes on ``base_eco`` (Views).
 
 Power
@@ -275,12 +274,12 @@ for its grid must leave the block its 2.5% per rail.
      - value
      - run
    * - power on the workload, TT
-     - 39.1 mW, of which the ten macros 26.6 mW, clock 6.4 mW and leakage
+     - 39.4 mW, of which the ten macros 26.6 mW, clock 6.7 mW and leakage
        1.5 mW
      - ``base_eco``
    * - static drop, 2.5% limit per rail
-     - VDD 0.70% (4.89 mV, at ``u_store_pos/u_bank_lo``), VSS 1.19%
-       (8.36 mV, at ``u_const/u_types``)
+     - VDD 0.70% (4.90 mV, at ``u_store_pos/u_bank_lo``), VSS 1.20%
+       (8.37 mV, at ``u_const/u_types``)
      - ``base_eco``
 
 The workload is the bench's sustained run at 1.06 GHz. The macros' power is
@@ -304,7 +303,7 @@ DLLx1 cell) before the ``clk`` flops. The four flops of the two reset
 synchronizers are left off the chains, and no chain ends on a
 synchronizer's first stage.
 
-.. list-table:: Chains of run ``r5`` (``make scan-shift``)
+.. list-table:: Chains of the final database of ``base_eco`` (``make scan-shift-final``)
    :header-rows: 1
 
    * - chains
@@ -325,9 +324,10 @@ synchronizer's first stage.
      - not inverted
 
 Every flop passes on its inverted output, so a chain of odd length inverts.
-The chains were traced on the placed database, and the shift simulation
-passed on all eight. Hold buffers that later stages put on a chain are not
-in these counts.
+The chains were traced on the final database, where they also hold 3,424
+buffers (2,672 of them HB4xp67 hold buffers, the rest port and repair
+buffers), and the shift simulation passed on all eight, both on the
+database's shift cone and on the whole final netlist.
 
 Shift mode (``constraints/shift.sdc``) has ``scan_en`` high, which also
 opens every clock gate, and both clocks at 10 ns (100 MHz) from the tester,
@@ -385,11 +385,11 @@ them after the verdict. Two checks run with every ``make views``:
   each corner, and the LEF check found its 15 stripes open over the full
   height. Each check also ran on a wrong input and failed, as it must: the
   LEF before its stripes were opened (31 failures) and the SS abstract
-  against the FF timing (1,183 failures).
+  against the FF timing (1,202 failures).
 
 The timing abstract keeps only the latest clock to output of each port. On
-``base_eco`` the block's earliest output arrival came up to 30.0 ps (SS),
-21.5 ps (TT) and 17.9 ps (FF) before that figure (the check reports the
+``base_eco`` the block's earliest output arrival came up to 29.7 ps (SS),
+21.7 ps (TT) and 17.3 ps (FF) before that figure (the check reports the
 amount, not the port), so a hold check at the top on these outputs must
 allow that much. The abstracts model the functional mode only; scan ports are present
 but not timed.
@@ -397,22 +397,24 @@ but not timed.
 Open items
 ----------
 
-Nothing stands in ``signoff/pending``. What the chip team should know:
+``signoff/pending`` lists the one pin over the slew limit. What the chip
+team should know:
 
+- ``g_reduce[1].u_lane/_10581_/CI`` is 414.8 ps at SS against 320 ps, in
+  both modes (269.3 ps at TT): a full adder's sum output drives a carry
+  input 36.5 um away with no buffer. The current layout is not signed off
+  until that net is buffered.
 - The margins that decide a top's own checks are thin at the block's edge:
-  hold at FF +1.05 ps inside the block in release 1.2 (a top that times
-  the block flat may see 4 to 6 ps less), port-register skew 44.2 ps at
-  FF against 47.15 ps, and ``site_data`` setup +24.4 ps at SS. Setup
-  inside the block is +11.9 ps at SS. The worst slew is 315.5 ps at SS
-  against 320 ps.
-- A hold margin ECO (``make eco-hold``, variant ``base_eco_hold``) raised
-  hold at FF to +6.64 ps with 23 swaps and no new cell, but lowered setup
-  at SS to +10.9 ps on a clock-gate enable, below release 1.2's, so it is
-  not a release; later attempts, with one delay cell, did not finish its
-  route (run record Hold margin ECO). The hand-off views remain release
-  1.2's.
+  hold at FF +1.1 ps inside the block (a top that times the block flat may
+  see 4 to 6 ps less), port-register skew 47.0 ps at FF against 47.15 ps,
+  and ``site_data`` setup +24.4 ps at SS in release 1.1's tables. Setup
+  inside the block is +11.4 ps at SS.
+- The hold margin ECO (``make eco-hold``) ran only on release 1.2's
+  database, where its first attempt raised hold at FF to +6.64 ps and
+  lowered setup below release 1.2's; it has not run on the current layout
+  (run record Hold margin ECO).
 - The SRAM timing and power views are typical only, so every path through a
-  macro and the macro power (26.6 of 39.1 mW) are estimates.
+  macro and the macro power (26.6 of 39.4 mW) are estimates.
 
 Pin list
 --------

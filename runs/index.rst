@@ -346,6 +346,16 @@ standard cells after synthesis, macros apart.
      - not run
      - setup swaps only
      - :doc:`eco`
+   * - ``base`` and ``base_eco``, the current layout
+     - a7864bf (flow and checks of dbbd58a)
+     - sign-off
+     - +11.4 at SS on extracted wires (+4.5 before the ECO stage)
+     - 0
+     - +1.1 ps at FF, both modes
+     - none at global route
+     - 0 router violations; one pin over the slew limit
+     - 141,553 synthesized cells; 157,300 placed
+     - :doc:`mends`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once

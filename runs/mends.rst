@@ -125,3 +125,176 @@ database's shift cone and on the whole ``6_final.v``, in zero delay with
 check was seen to fail on a bad input: an SLVT limit below the share, a
 database with a third of its cells swapped to SLVT (33.5%), an AND2 cut
 into chain 3, and a netlist with an extra inverter in chain 6.
+
+Layout
+------
+
+The layout was built from synthesis at dbbd58a (RTL of a7864bf), with
+the commands that ``make signoff`` runs, as separate steps so that the
+sign-off could run beside our own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - result
+   * - synthesis to global route
+     - ``make orfs-grt`` (8 threads)
+     - 2 h 05 min 34 s; no overflow; 170,155 instances; setup +8.8 ps on
+       the flow's estimates after its repair with a 20 ps margin (28
+       endpoints left under the margin); 156 hold buffers at the tree,
+       880 at global route
+   * - flow checks on the placement
+     - ``make global-place``
+     - passed, shift mode under the unclocked and unconstrained check
+   * - detailed route
+     - ``scripts/route_memory.sh 75`` (79 GiB), ``make orfs-route
+       NUM_CORES=12``
+     - 1 h 50 min 40 s, 0 violations, router peak 47.8 GB with up to 17 GB
+       in swap
+   * - ECO stage
+     - ``make eco`` (4 threads)
+     - 411 s, 8.8 GB; 7 swaps (3 setup, 3 hold, 1 slew), nothing added
+       or rerouted
+   * - final stage
+     - ``make orfs-finish FLOW_VARIANT=base_eco``
+     - 11 min
+   * - own checks
+     - ``make fourstate``, ``make clock-report`` (during the route);
+       ``make check-floorplan-final``, ``make scan-shift-final``, ``make
+       memory-slack FLOW_VARIANT=base_eco`` (beside the sign-off)
+     - all passed
+   * - sign-off
+     - ``signoff run signoff/rbi.toml -D variant=base_eco --out
+       build/signoff -j 8 --record``
+     - see below
+
+The router's lines:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54084.
+   [INFO DRT-0199]   Number of violations = 9502.
+   [INFO DRT-0199]   Number of violations = 7268.
+   [INFO DRT-0199]   Number of violations = 184.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 18:16:32, elapsed time = 01:43:30, memory = 43453.16 (MB), peak = 47791.47 (MB)
+
+The ECO stage (its own extraction, slow and fast corners, flow SDC):
+
+.. code-block:: text
+
+   ECO swap g_reduce\[1\].u_lane/_10252_ FAx1_ASAP7_75t_R -> FAx1_ASAP7_75t_L
+   ECO swap u_kick/_09867_ INVx4_ASAP7_75t_SL -> INVx4_ASAP7_75t_L
+   ECO swap u_kick/force_queue\[2\]\[29\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   ECO swap u_kick/momentum_high\[0\]\[8\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   ECO swap u_site_in/hold40608 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L
+   ECO swap u_rotate/wire46501 BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_L
+   ECO swap u_buffer/load_slew48634 BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_L
+     nets rerouted 0, other nets whose wires changed 0, router violations 0
+     corner check worst before TNS before  worst after  TNS after
+     slow   setup          4.5        0.0         10.4        0.0
+     slow   hold         -11.4      -11.4         14.6        0.0
+     fast   setup        232.5        0.0        232.5        0.0
+     fast   hold          -6.6       -6.8          1.1        0.0
+     slew violations 2 -> 1, capacitance violations 0 -> 0, SLVT share 4.3% -> 4.3%
+
+The pin that the stage leaves over the slew limit is
+``g_reduce[1].u_lane/_10581_/CI`` (414.8 ps against 320 ps). Its net is a
+carry-save sum inside the plus-side multiplier of reduce lane 1, from the SN
+output of the full adder ``_10471_`` (FAx1) to the CI input of ``_10581_``,
+36.5 um away in the same row, with no buffer. A swap of the driver cannot
+bring it under the limit, and the stage routes no buffer, so the pin stays
+open (signoff/pending).
+
+Own checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - floorplan check
+     - starting utilization 53.7%, placed 63.1%; SLVT 6,833 of 157,300
+       cells (4.3%); eight chains of 2,757 and 2,758 flops, one lockup
+       latch, 3,424 buffers on the chains (2,672 HB4xp67 hold buffers)
+   * - scan shift
+     - eight chains pass on the shift cone and on the whole
+       ``6_final.v``
+   * - memory slack
+     - engine reads at least +594.9 ps setup and +85.2 ps hold; APB bank
+       select at least +211.0 ps setup and +206.8 ps hold
+   * - clock report (``4_cts.odb``)
+     - ``clk`` port registers 618.8 to 685.8 ps of insertion (mean 652.7
+       ps); clock-pin slew at TT at most 47.9 ps, none over 60 ps
+   * - four-state run
+     - pass for each reset alone and both
+
+Sign-off
+--------
+
+``signoff run signoff/rbi.toml -D variant=base_eco --out build/signoff -j 8
+--record`` (45 min 12 s, 14.7 GB peak), in the project's checkout with the
+lock beside it, at c4c2e0e:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 818 s
+           fail slew/func/SS: 1 pins over; worst g_reduce[1].u_lane/_10581_/CI 0.4148 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst g_reduce[1].u_lane/_10581_/CI 0.4148 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 821 s
+   SIGNOFF FAIL rbi (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff/pending now lists the slew pin, so the same layout would give
+SIGNOFF OPEN; the full sign-off was not run again with the row in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - current layout
+   * - setup, SS / TT / FF (ps)
+     - +11.9 / +183.3 / +244.1
+     - +11.4 / +184.8 / +244.3
+   * - hold, SS / TT / FF (ps)
+     - +9.3 / +10.4 / +1.05
+     - +14.6 / +9.7 / +1.1
+   * - shift mode, worst setup at SS (ps)
+     - not comparable (most flops unclocked)
+     - +2,105 (``scan_en`` into a clock gate's SE)
+   * - port-register skew of ``clk``, SS / TT / FF (ps)
+     - 34.1 / 39.2 / 44.2
+     - 46.1 / 45.3 / 47.0
+   * - worst slew at SS (ps)
+     - 315.5
+     - 414.8 (one pin over 320)
+   * - clock-pin slew at TT (ps)
+     - 45.4
+     - 52.5
+   * - IR drop, VDD / VSS
+     - 0.70% / 1.19%
+     - 0.70% / 1.20%
+   * - power on the workload, TT (mW)
+     - 39.1
+     - 39.4
+   * - wire (um)
+     - 953,025
+     - 951,933
+   * - synthesized cells
+     - 141,650
+     - 141,553
+   * - SLVT share
+     - 4.1% (ECO stage log)
+     - 4.3% (final database)
+
+In shift mode every flop is now timed, and its worst hold equals the
+functional mode's at each corner (+14.6, +9.7 and +1.1 ps). ``make views
+FLOW_VARIANT=base_eco`` (13 min) wrote the views; both view checks passed
+(all 1,208 abstract arcs within 0.002 ps at each corner, the LEF's 15
+stripes open) and failed on their wrong inputs (31 and 1,202 failures).
+The earliest outputs came up to 29.7 ps (SS), 21.7 ps (TT) and 17.3 ps
+(FF) before the abstracts' figures.

@@ -12,126 +12,104 @@ scan, placement, clock and ECO hooks.
 
 ![Placement](doc/placed.png)
 
-Placement of release 1.1 on its final database after the ECO stage
-(`base_eco/6_final.odb` of the clean clone; release 1.2 has the same
-placement and differs by swaps in place), drawn by
+Placement of the current layout on its final database after the ECO stage
+(`base_eco/6_final.odb` of the run in the table below), drawn by
 `scripts/draw_placement.py`; filler and tap cells are left white. Macros are
 dark grey: four pairs along the north edge and the constants column, split
 by a 2.16 um gap, at the north-east corner. The rotation engine lies under
 and east of the macro row, the reduce lanes in the south-west, the rebuild
-lanes and the output in the south-east. The drawing of `base_eco` is
-byte-identical to the one of `r5c_eco` committed with release 1.0, since
-the two share their placement and differ by swaps in place.
+lanes and the output in the south-east.
 
-**The block is signed off, and a clean checkout signs off.** Release 1.2:
-`make signoff` on a clean clone, in a folder with the lock beside it,
-brought to c5d8f7f after detailed routing, gave SIGNOFF PASS at `rbi` (28
-checks passed, the lock compared, none open) on its variant `base_eco`,
-the routed database after the ECO stage. Release 1.2 is commit 87fb103,
-which records those figures; `signoff run --release` on the same
-database, in a checkout of that commit with the lock beside it, gave
-SIGNOFF PASS with the release bars (29 passed, lock and record passed;
-runs/release.rst, Release 1.2). Release 1.1 (commit
-1b23a52) and 1.0 (11bdfef) are recorded there too. On another machine,
-`make signoff` from a clean clone of 03635b5 had stopped in the ECO stage
-(FLW-0907, the wires of two nets changed after a setup swap); the stage
-now swaps only between twins on one layout (run record ECO stage on the
-routed database, section The FLW-0907 stop).
+**Status.** The current layout, built from synthesis at dbbd58a (RTL of
+a7864bf), gave SIGNOFF FAIL at `rbi` on one item and passed the 27 others,
+the lock compared: one pin is over the 320 ps slew limit at SS, in both
+modes (`g_reduce[1].u_lane/_10581_/CI`, 414.8 ps), and signoff/pending now
+lists it. The current layout is therefore not signed off. The last layout
+that signed off is release 1.2 (87fb103, runs/release.rst), built from the
+RTL before a7864bf, which loses a frame after a small first body. The
+current layout carries the three mends of the run record Throughput, shift
+mode and final-database checks: the reduce lanes start every body at the
+launch phase, shift mode clocks every flop behind a clock gate, and `make
+signoff` checks the SLVT share and the scan chains on the final database
+and netlist.
 
-**Hold margin (not yet released).** A top that times the tile flat sees
-hold inside a block 4 to 6 ps worse than the block alone, and release
-1.2 holds +1.05 ps at FF. `make eco-hold` (flow/eco_hold.tcl) mends the
-endpoints under 6 ps on release 1.2's signed-off routed database, and
-signoff/rbi_hold.toml signs the result off with a frozen check against
-release 1.2 and goals of 6 ps hold and release 1.2's setup. Its first run
-(`base_eco_hold`, 23 swaps, no cell added) met the hold goal (+6.64 ps at
-FF, frozen clean) but failed the setup goal (+10.87 ps against 11.89 ps,
-on a clock-gate enable that the stage's timer reads 28.3 ps looser than
-sign-off). The second attempt guards those enables; it needed one delay
-cell, and its route, which also had to take 72 nets of swapped cells
-that had lost their wires, spread over most of the block and was
-stopped as too slow to end within the session. A third try in two
-sessions (swaps, then the delay cell) routed only the new cell's nets but
-met DRT-1231 and was stopped too. No release 1.3 exists yet; the run
-record Hold margin ECO says what the next attempt needs.
+The hold margin ECO (`make eco-hold`, `make signoff-hold`,
+flow/eco_hold.tcl, signoff/rbi_hold.toml) was written for release 1.2's
+database and ran on it at c35ea6f. It stays in the tree, outside `make
+signoff` and CI, and has not run on the current layout. Its first attempt
+met its 6 ps hold goal and missed its setup goal by 1.0 ps; the later
+attempts did not finish their routes (run record Hold margin ECO).
 
 ## Targets and results
 
-Every figure below is from the sign-off of `base_eco` in `make signoff`
-in the clean clone at c5d8f7f on this project's machine (2026-12-26),
-recorded in 87fb103 (`signoff run signoff/rbi.toml -D variant=base_eco
---record`, figures in runs/signoff.csv), unless the last column names
-another source.
+Every figure below is from the sign-off of `base_eco` of the current
+layout (`signoff run signoff/rbi.toml -D variant=base_eco --record` at
+c4c2e0e, on this project's machine, 2026-12-26; figures in
+runs/signoff.csv), unless the last column names another source. Release
+1.2's figures are in runs/release.rst.
 
-| target | specification | release 1.2 (`base_eco`) | source |
+| target | specification | current layout (`base_eco`) | source |
 |---|---|---|---|
-| throughput | at most 20 cycles a body | 20.00 | sign-off bench, `test=workload` |
-| bench runs | all pass | RTL 10 of 10 runs; synthesized and final netlists 20 of 20 from four starting states each | sign-off bench, gatesim |
+| throughput | at most 20 cycles a body | 20.00; consecutive bodies 20 cycles apart after a four-site body 0 | sign-off bench, `test=workload`, `test=spacing` |
+| bench runs | all pass | RTL 11 of 11 runs; synthesized and final netlists 22 of 22 from four starting states each | sign-off bench, gatesim |
 | equivalence | final netlist against synthesis and RTL | pass; against the RTL, 84 of 68,553 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
 | mutants | sign-off's bars (85% all, 70% control) | 96.7% and 95.0%; the two survivors are shown equivalent in the bench (Open) | sign-off mutants |
 | coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | sign-off coverage |
-| size bar | at most 150,000 synthesized cells | 141,650 (133,525 logic cells, buffers and ties aside) | sign-off size |
-| outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.0% | sign-off goals, placement; floorplan check |
-| core clock | 943 ps at SS | setup +11.9 ps at SS, +183.3 ps at TT, +244.1 ps at FF (release 1.1: +4.3 ps at SS) | sign-off slack |
-| hold | no violation at SS, TT, FF | +9.3 / +10.4 / +1.05 ps, both modes | sign-off slack |
-| port budgets | the specification's, every corner | all met (sign-off's port checks); tightest `site_data` setup +24.4 ps at SS, read from release 1.1's sign-off tables and not recomputed for 1.2 (doc/integration.rst) | sign-off timing tables |
-| clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 34.1 / 39.2 / 44.2 ps at SS / TT / FF; 45.4 ps, none over | sign-off clocks |
-| slew and load | 320 ps at SS | 0 pins over at every corner, worst 315.5 ps (SS) | sign-off electrical |
-| SLVT share | at most 28% | 4.1% | ECO stage summary (clone's `base_eco`) |
-| scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch; shift simulation passes | `make scan-shift` |
+| size bar | at most 150,000 synthesized cells | 141,553 (133,406 logic cells, buffers and ties aside) | sign-off size |
+| outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.1% | sign-off goals, placement; `make check-floorplan-final` |
+| core clock | 943 ps at SS | setup +11.4 ps at SS, +184.8 ps at TT, +244.3 ps at FF; shift mode +2,105 ps at SS (`scan_en` into a clock gate's SE) | sign-off slack |
+| hold | no violation at SS, TT, FF | +14.6 / +9.7 / +1.1 ps at SS / TT / FF, both modes, shift mode with every flop clocked | sign-off slack |
+| port budgets | the specification's, every corner | all met (sign-off's port checks); the port slack tables in doc/integration.rst are release 1.1's and were not recomputed | sign-off timing tables |
+| clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 46.1 / 45.3 / 47.0 ps at SS / TT / FF; 52.5 ps, none over | sign-off clocks |
+| slew and load | 320 ps at SS | **1 pin over at SS in both modes: `g_reduce[1].u_lane/_10581_/CI` at 414.8 ps** (a full adder's sum output driving a carry input 36.5 um away, unbuffered; pending); none over at TT and FF (worst 269.3 and 211.6 ps); capacitance none over at any corner | sign-off electrical |
+| SLVT share | at most 28% | 4.3% (6,833 of 157,300 cells) | `make check-floorplan-final` |
+| scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch, 3,424 buffers on them; shift simulation passes on the shift cone and on the whole final netlist | `make scan-shift-final` |
 | four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` |
-| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 2,727 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
-| routing | M1 to M7, no violation | 0 rule violations, opens or shorts; 953,025 um of wire | sign-off routing |
-| DRC, LVS | clean | pass (the deck ran on 112 of the die's 558 windows; 88,634 markers in 17 rules that stock blocks break too are not judged); LVS traced by metal, no device extraction on ASAP7 | sign-off drc, lvs |
-| static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.19% at the 60 bump points of each rail | sign-off ir |
-| power | on the workload | 39.1 mW at TT, of which the macros 26.6 mW | sign-off power |
-| memory read slack | positive | engine reads +590.0 ps setup, +97.5 ps hold; APB bank select +215.6 ps and +189.2 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 10 min 53 s on a clean clone of 803c53f | runs/ci.rst |
+| M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 3,219 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
+| routing | M1 to M7, no violation | 0 rule violations, opens or shorts; 951,933 um of wire | sign-off routing |
+| DRC, LVS | clean | pass (the deck ran on 112 of the die's 558 windows; 88,529 markers in 18 rules that stock blocks break too are not judged); LVS traced by metal, no device extraction on ASAP7 | sign-off drc, lvs |
+| static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.20% at the 60 bump points of each rail | sign-off ir |
+| power | on the workload | 39.4 mW at TT, of which the macros 26.6 mW | sign-off power |
+| memory read slack | positive | engine reads +594.9 ps setup, +85.2 ps hold; APB bank select +211.0 ps and +206.8 ps | `make memory-slack`; doc/memory_map.rst |
+| CI time | near 20 minutes | 10 min 39 s on a clean clone of dbbd58a | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
 runs/closure.rst.
 
-## How the release database was built
+## How the layout was built
 
-- A clean clone of the repository (d4dd68f) ran `make signoff` from
-  synthesis to global routing (2 h 46 min beside other runs), and, brought
-  to 145601e, detailed routing at 12 threads (1 h 49 min, 0 violations):
-  release 1.1. Its databases after placement, clock tree and global route
-  hold the same instances, masters, places and orientations as run
-  `r5`'s.
-- For release 1.2 the same clone was brought to c5d8f7f, with a copy of
-  the lock folder beside its folder, and `make signoff` ran again: global
-  and detailed route up to date, ECO stage (one setup and one hold swap),
-  final stage, floorplan check, four-state run, scan shift, clock report,
-  memory slack, sign-off with `--record` (lock compared) and `make
-  views`, in 1 h 32 min.
-- `signoff run --release` then ran on a hard-linked copy of that database
-  in a checkout of the release commit with the lock beside it
-  (runs/release.rst, Release 1.2).
-- On another machine of this kind, `make signoff` from a clean clone of
-  03635b5 routed the same global route differently (setup -0.8 ps at SS
-  before the ECO stage, against +4.3 ps here and +7.7 ps in `r5`) and
-  stopped in the ECO stage with FLW-0907. The run record Route spread
-  gives the three routes, where they part (the order of cells that the
-  tap-cell step sets, which the router's track assignment follows; the
-  route guides are identical) and how the ECO stage is set for the
-  spread: a setup target of 8 ps above the best route, twin swaps only,
-  and a stop (FLW-0908) if a route is left unclosed. The run record ECO
-  stage on the routed database gives the cause of FLW-0907
-  (`repair_timing`'s swap move took a hold buffer to another footprint and
-  the wires of every net at the cells it changed) and its fix.
+The current layout was built from synthesis at dbbd58a (RTL of a7864bf)
+on this project's machine, each step with the command that `make signoff`
+runs, in this order: `make orfs-grt` (synthesis to global route, 8
+threads, 2 h 05 min 34 s), the route memory check and `make orfs-route
+NUM_CORES=12` (1 h 50 min 40 s, 0 violations), `make eco` (seven swaps, 411 s), `make orfs-finish
+FLOW_VARIANT=base_eco`, then the sign-off with `--record` side by side
+with `make check-floorplan-final`, `make scan-shift-final`, `make
+memory-slack FLOW_VARIANT=base_eco` and `make views
+FLOW_VARIANT=base_eco`. The flow checks (`make global-place`), the
+four-state run and the clock report ran on the same databases while the
+router ran. `make signoff` itself, which runs all of these one after
+another, was not run as one command on this layout. The run record Throughput, shift mode and final-database checks
+gives the figures of each step.
+
+Releases 1.0 to 1.2 were built from the RTL before a7864bf; runs/release.rst
+records them.
 
 ## Open
 
-- Margins that are thin in release 1.2's sign-off: hold at FF +1.05 ps,
-  port skew 44.2 ps at FF against 47.15 ps, worst slew 315.5 ps at SS
-  against 320 ps. A top that sees its own hold 4 to 6 ps worse than a
-  block alone needs that margin inside the block; the ECO stage aims at
-  1 ps of hold, and the hold margin ECO (`make eco-hold`, `make
-  signoff-hold`) is the change that adds it: not yet signed off, since its
-  first attempt missed the setup goal by 1.0 ps and its second did not
-  finish its route.
+- One pin over the slew limit at SS: `g_reduce[1].u_lane/_10581_/CI` at
+  414.8 ps against 320 ps, in both modes (269.3 ps at TT). The net runs
+  from a full adder's sum output (FAx1 SN) to a carry input 36.5 um away
+  in the same row, with no buffer; the global-route repairs did not
+  buffer it, and the ECO stage swaps cells only. A buffer on that net,
+  routed by an incremental ECO, or a tighter slew margin on the adders'
+  outputs in the flow, is the next step.
+- Margins that are thin in the current sign-off: hold at FF +1.1 ps and
+  port skew 47.0 ps at FF against 47.15 ps. A top that sees its own hold
+  4 to 6 ps worse than a block alone needs that margin inside the block;
+  the ECO stage aims at 1 ps of hold, and the hold margin ECO has not run
+  on this layout.
 - The ECO stages' timer and sign-off disagree on clock-gate enables: the
   path that bounds release 1.2's setup (`u_seq/body_sites[0]` to
   `g_reduce[1].u_gate` ENA) reads 40.16 ps in the stage and 11.89 ps in
@@ -172,10 +150,10 @@ runs/closure.rst.
 - The timing views of the macros are typical only, so every path through
   an SRAM is an estimate, as is the macro power.
 
-signoff/pending holds one row, for the hold margin ECO's configuration
-(`rbi_hold:goals:setup_slack_ns`, its first attempt's setup); nothing of
-`rbi` is open. The block is flat, so flat timing across levels
-does not apply.
+signoff/pending holds two rows: the slew pin above (`rbi:electrical`),
+and the hold margin ECO's configuration (`rbi_hold:goals:setup_slack_ns`,
+its first attempt's setup on release 1.2's database). The block is flat,
+so flat timing across levels does not apply.
 
 ## Hand-off views
 
@@ -222,8 +200,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 803c53f
-with an empty HOME in 10 minutes 53 seconds.
+installs what it needs and calls it; it passed on a clean clone of dbbd58a
+with an empty HOME in 10 minutes 39 seconds (runs/ci.rst).
 
 Other targets:
 
@@ -232,10 +210,15 @@ Other targets:
 - `make path-groups` gives the worst setup slack of each unit and of the
   SRAM reads and writes on a stage's database (global route by default).
 - `make memory-slack` gives the SRAM read slacks on the routed layout.
+- `make check-floorplan-final` and `make scan-shift-final` run the
+  floorplan check (SLVT share included) and the chain trace and shift
+  simulation on the signed-off variant's final database and netlist;
+  `make signoff` runs both.
 - `make eco` runs the ECO stage on a routed variant, and `make eco-hold
   FLOW_VARIANT=base_eco` the hold margin ECO on the signed-off one.
-- `make signoff` builds to GDS, runs the ECO stage, our own checks, the
-  full sign-off and then `make views`.
+- `make signoff` builds to GDS, runs the ECO stage, the flow checks on
+  the placement, our own checks on the final database, the full sign-off
+  and then `make views`.
 - `make signoff-hold` then runs the hold margin ECO on the signed-off
   variant, its final stage, memory slack, its sign-off
   (signoff/rbi_hold.toml) and its views. It stays out of `make signoff`
