@@ -303,3 +303,10 @@ mutants, the four-state run, the flow check with shift mode under the
 unclocked and unconstrained check, ``signoff run --early`` (PARTIAL, 4
 passed), the floorplan check and the scan shift through 8 chains. The lock
 was not applicable there (no lock beside the clone's folder).
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 335a2b1 (the
+current layout's records) passed in 11 minutes 4 seconds of wall time,
+beside an electrical-only sign-off run: model tests (12 passed), design,
+bench (15 of 15), coverage and mutants, the four-state run, the flow
+check, ``signoff run --early`` (PARTIAL, 4 passed), the floorplan check
+and the scan shift through 8 chains.

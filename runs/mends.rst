@@ -248,8 +248,10 @@ lock beside it, at c4c2e0e:
    PASS  slack        36 of 36 items passed, 821 s
    SIGNOFF FAIL rbi (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-signoff/pending now lists the slew pin, so the same layout would give
-SIGNOFF OPEN; the full sign-off was not run again with the row in place.
+signoff/pending now lists the slew pin. With the row in place,
+``signoff run signoff/rbi.toml -D variant=base_eco --only electrical``
+reported ``OPEN  electrical   11 of 13 items passed`` (SIGNOFF PARTIAL, as
+for any ``--only`` run); the full sign-off was not run again.
 
 .. list-table::
    :header-rows: 1
