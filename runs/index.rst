@@ -346,6 +346,29 @@ standard cells after synthesis, macros apart.
      - not run
      - setup swaps only
      - :doc:`eco`
+   * - CI placement of c35ea6f, shift-mode constraints old and new
+     - c35ea6f
+     - global placement (CI variant), flow checks
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 22,062 scan flops; old constraints leave 20,939 unclocked in
+       shift mode and fail the flow checks (six items), new ones pass
+     - :doc:`mends`
+   * - final-database checks tried on ``base/4_cts.odb`` of the current
+       layout's run
+     - a7864bf (scripts of dbbd58a)
+     - clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - SLVT 2.0%; 8 chains, 2,776 buffers on them; the committed
+       floorplan check failed there (port buffers), the new one passed
+     - :doc:`mends`
    * - ``base`` and ``base_eco``, the current layout
      - a7864bf (flow and checks of dbbd58a)
      - sign-off

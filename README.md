@@ -110,10 +110,12 @@ records them.
   4 to 6 ps worse than a block alone needs that margin inside the block;
   the ECO stage aims at 1 ps of hold, and the hold margin ECO has not run
   on this layout.
-- The ECO stages' timer and sign-off disagree on clock-gate enables: the
-  path that bounds release 1.2's setup (`u_seq/body_sites[0]` to
-  `g_reduce[1].u_gate` ENA) reads 40.16 ps in the stage and 11.89 ps in
-  sign-off. Which setting makes the 28.3 ps was not found; the hold stage
+- The ECO stages' timer and sign-off disagree on clock-gate enables: on
+  release 1.2's database the path that bounded its setup
+  (`u_seq/body_sites[0]` to `g_reduce[1].u_gate` ENA) read 40.16 ps in the
+  stage and 11.89 ps in sign-off; on the current layout the stage read
+  10.4 ps of setup and sign-off 11.4 ps, and the gap on enables was not
+  measured there. Which setting makes the 28.3 ps was not found; the hold stage
   now guards the enables by that gap.
 - Routes of one placement differ between runs on different machines
   (run record Route spread): the tools set the database's cell order
