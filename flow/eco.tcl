@@ -81,8 +81,11 @@ if {[hold_wns] < 0} {
 utl::info FLW 902 "ECO: $hold_swaps hold swaps kept of $hold_tried tried on $hold_endpoints endpoints."
 
 # SLEW BY SWAPS
-# The driver of each net with a slew miss is made one flavour faster while
-# the SLVT share allows it and its hold slack stays within the margin.
+# The driver of each net with a slew miss is made faster one flavour at a
+# time until the misses fall, while the SLVT share allows it and its hold
+# slack stays within the margin; a driver that no flavour helps keeps its
+# own. These are mostly nets in cones held constant by tie cells, which no
+# timing path crosses and which the flow's repair_design leaves as they are.
 set slew_swaps 0
 set drivers [dict create]
 foreach {pin slack} [slew_violators] {
@@ -94,19 +97,25 @@ foreach {pin slack} [slew_violators] {
 lassign [flavour_counts $block] cells slvt
 foreach name [dict keys $drivers] {
   set inst [get_cells $name]
-  set cell [twin $inst -1]
-  if {$cell eq ""} continue
-  set to_slvt [string match *_ASAP7_75t_SL [get_name $cell]]
-  if {$to_slvt && $slvt + 1 > $slvt_limit * $cells} continue
+  set original [lindex [get_lib_cells -quiet */[get_property $inst ref_name]] 0]
   set count_before [sta::max_slew_violation_count]
-  set original [get_lib_cells -quiet */[get_property $inst ref_name]]
-  replace_cell $inst $cell
-  if {[output_slack $inst min] < $hold_margin || [sta::max_slew_violation_count] >= $count_before} {
-    replace_cell $inst [lindex $original 0]
+  set kept 0
+  while {[set cell [twin $inst -1]] ne ""} {
+    set to_slvt [string match *_ASAP7_75t_SL [get_name $cell]]
+    if {$to_slvt && $slvt + 1 > $slvt_limit * $cells} break
+    replace_cell $inst $cell
+    if {[output_slack $inst min] < $hold_margin} break
+    if {[sta::max_slew_violation_count] < $count_before} {
+      set kept 1
+      break
+    }
+  }
+  if {!$kept} {
+    replace_cell $inst $original
     continue
   }
   incr slew_swaps
-  incr slvt $to_slvt
+  incr slvt [string match *_ASAP7_75t_SL [get_property $inst ref_name]]
 }
 utl::info FLW 903 "ECO: $slew_swaps slew swaps kept for [dict size $drivers] drivers."
 
