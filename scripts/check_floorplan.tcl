@@ -4,6 +4,7 @@
 # database. Any miss fails.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] scan_walk.tcl]
 set placed [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
 
 set starting_utilization 53.0
@@ -342,8 +343,13 @@ proc net_source_port {net} {
     foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[cell_class [$inst getMaster]] in {buffer inverter}} {
+      set iterm [input_iterm $inst]
+    } else {
+      return ""
+    }
     if {$iterm eq "NULL"} { return "" }
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
@@ -369,59 +375,6 @@ foreach name $plain {
 }
 puts "scan: [llength $scan_flops] scan flops; plain flops (reset synchronizers): [join $plain {, }]"
 
-# The next chain element that a net leads to, through buffers and
-# inverters: a scan input, the data input of a lockup latch or the chain's
-# own scan_out port. Returns {kind element cells others}, where kind is
-# flop, latch, port, fork, or empty when the chain stops, cells are the
-# buffers and inverters passed and others are the loads met on the way
-# that are none of these.
-proc next_in_chain {net port_name} {
-  set scan_loads {}
-  set latch_loads {}
-  set others {}
-  set pending [list [list $net {}]]
-  for {set index 0} {$index < [llength $pending]} {incr index} {
-    lassign [lindex $pending $index] net path
-    foreach term [$net getBTerms] {
-      if {[$term getName] eq $port_name} { lappend scan_loads [list port $term $path] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master_name [[$inst getMaster] getName]
-      if {$pin eq "SI" && [string match SDFH* $master_name]} {
-        lappend scan_loads [list flop $inst $path]
-      } elseif {$pin eq "D" && [string match DLL* $master_name]} {
-        lappend latch_loads [list latch $inst $path]
-      } elseif {[buffer_or_inverter $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [concat $path [list $inst]]]
-          }
-        }
-      } else {
-        lappend others "[$inst getName]/$pin ($master_name)"
-      }
-    }
-  }
-  foreach loads [list $scan_loads $latch_loads] {
-    if {[llength $loads] == 1} { return [concat [lindex $loads 0] [list $others]] }
-    if {[llength $loads] > 1} { return [list fork "" {} $others] }
-  }
-  return [list "" "" {} $others]
-}
-
-# Buffers and inverters go by the Liberty functions.
-proc buffer_or_inverter {master_name} {
-  global buffer_like
-  if {![info exists buffer_like($master_name)]} {
-    set cell [sta::find_liberty_cell $master_name]
-    set buffer_like($master_name) [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
-  }
-  return $buffer_like($master_name)
-}
-
 set ports [lsort -dictionary [lmap term [$block getBTerms] { if {[string match scan_in* [$term getName]]} { $term getName } else continue }]]
 array set seen {}
 array set chain_cells {}
@@ -436,7 +389,7 @@ foreach port $ports {
   set latched 0
   set ended 0
   while {$net ne "NULL"} {
-    lassign [next_in_chain $net $scan_out] kind inst cells others
+    lassign [next_element $net $scan_out] kind inst cells inverters others
     foreach cell $cells { incr chain_cells([[$cell getMaster] getName]) }
     if {$kind eq "port"} {
       set ended 1

@@ -9,89 +9,7 @@ read_db $placed
 set block [ord::get_db_block]
 puts "Tracing scan chains in $placed"
 
-# CELL CLASSES
-# Buffers and inverters come from Liberty. A cell with a clock pin holds
-# state (flop, latch or clock gate). Scan pins go by the kit's names.
-proc cell_class {master} {
-  global class_of
-  set name [$master getName]
-  if {[info exists class_of($name)]} { return $class_of($name) }
-  set class logic
-  if {[$master isBlock]} {
-    set class macro
-  } else {
-    set cell [sta::find_liberty_cell $name]
-    if {$cell ne "NULL"} {
-      if {[$cell is_buffer]} {
-        set class buffer
-      } elseif {[$cell is_inverter]} {
-        set class inverter
-      } else {
-        foreach port [get_lib_pins -quiet */$name/*] {
-          if {[get_property $port is_clock]} { set class state }
-        }
-      }
-    }
-  }
-  set class_of($name) $class
-  return $class
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return "NULL"
-}
-
-# The next chain element on a net, through buffers and inverters: a scan
-# input, the chain's own scan_out port, or else the data input of a lockup
-# latch. Returns {element pin path inverters}; element is "" when the chain
-# stops and "fork" when it branches. The other loads met on the way are
-# left in others_met for the report of a broken chain.
-proc next_element {net port_name} {
-  global others_met
-  set others_met {}
-  set scan_loads {}
-  set latch_loads {}
-  set pending [list [list $net {} 0]]
-  for {set index 0} {$index < [llength $pending]} {incr index} {
-    lassign [lindex $pending $index] net path inverters
-    foreach term [$net getBTerms] {
-      if {[$term getName] eq $port_name} { lappend scan_loads [list port $port_name $path $inverters] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      switch [cell_class [$inst getMaster]] {
-        buffer - inverter {
-          set output [output_iterm $inst]
-          if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-          set flip [expr {[cell_class [$inst getMaster]] eq "inverter"}]
-          lappend pending [list [$output getNet] [concat $path [list $inst]] [expr {$inverters + $flip}]]
-        }
-        state {
-          if {$pin eq "SI"} {
-            lappend scan_loads [list $inst SI $path $inverters]
-          } elseif {$pin eq "D" && [[$inst getMaster] findMTerm SI] eq "NULL"} {
-            lappend latch_loads [list $inst D $path $inverters]
-          } else {
-            lappend others_met "[$inst getName]/$pin ([[$inst getMaster] getName])"
-          }
-        }
-        default {
-          lappend others_met "[$inst getName]/$pin ([[$inst getMaster] getName])"
-        }
-      }
-    }
-  }
-  if {[llength $scan_loads] == 1} { return [lindex $scan_loads 0] }
-  if {[llength $scan_loads] > 1} { return [list fork {} {} 0] }
-  if {[llength $latch_loads] == 1} { return [lindex $latch_loads 0] }
-  if {[llength $latch_loads] > 1} { return [list fork {} {} 0] }
-  return [list "" {} {} 0]
-}
+source [file join [file dirname [info script]] scan_walk.tcl]
 
 # CHAINS
 set ports [lsort -dictionary [lmap term [$block getBTerms] {
@@ -115,24 +33,24 @@ foreach port $ports {
   array unset path_masters
   array set path_masters {}
   while {$net ne "NULL"} {
-    lassign [next_element $net $scan_out] element pin path inverters
+    lassign [next_element $net $scan_out] kind element path inverters others
     foreach inst $path {
       dict set keep $inst 1
       incr path_masters([[$inst getMaster] getName])
     }
     incr buffers [llength $path]
     incr inverting $inverters
-    if {$element eq "port"} {
+    if {$kind eq "port"} {
       set ended 1
       break
     }
-    if {$element eq "fork"} {
+    if {$kind eq "fork"} {
       set broken "forks after [$net getName]"
       break
     }
-    if {$element eq ""} {
+    if {$kind eq ""} {
       set broken "stops at net [$net getName], which meets no scan input through buffers and inverters"
-      if {[llength $others_met]} { append broken "; other loads: [join [lrange $others_met 0 5] {, }]" }
+      if {[llength $others]} { append broken "; other loads: [join [lrange $others 0 5] {, }]" }
       break
     }
     if {[dict exists $keep $element]} {
@@ -145,7 +63,7 @@ foreach port $ports {
       set broken "stops at [$element getName], which has no output"
       break
     }
-    if {$pin eq "SI"} { incr flops } else { incr latches }
+    if {$kind eq "flop"} { incr flops } else { incr latches }
 
     # Outputs named with a trailing N (QN) are inverting.
     if {[string match *N [[$output getMTerm] getName]]} { incr inverting }
@@ -192,7 +110,7 @@ foreach inst [$block getInsts] {
     set driver "[$driver_inst getName] ([[$driver_inst getMaster] getName])"
     set from_flop [expr {[$driver_inst findITerm SI] ne "NULL"}]
     if {[cell_class [$driver_inst getMaster]] ni {buffer inverter}} break
-    set net [[$driver_inst findITerm A] getNet]
+    set net [[input_iterm $driver_inst] getNet]
   }
   if {!$from_flop} { lappend foreign "[$inst getName] from $driver" }
 }
