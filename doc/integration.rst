@@ -11,11 +11,8 @@ power, with the block's supply pins on M9.
 
 Figures below come from the sign-off of the current layout's variant
 ``base_eco`` (the routed database after the ECO stage, built from the RTL
-of a7864bf) unless a row says otherwise. That sign-off failed on one pin
-over the slew limit at SS and passed every other check (Open items); the
-last layout that signed off in full is release 1.2's. The port slack
-tables are release 1.1's and were not recomputed for either layout
-(sign-off's port checks passed on all three). What
+of a7864bf) at 0b59b6d, which passed every check, unless a row says
+otherwise. What
 each port does is specified in the Champlain-RBI interface, and the
 memories in the Champlain-RBI memory map.
 
@@ -126,52 +123,19 @@ Port budgets
 ------------
 
 The budgets are the specification's, against the mean clock arrival at the
-port registers. The slacks are the worst over the ports of each row from
-the sign-off of run ``base_eco`` in the functional mode, with extracted
-parasitics and 5% derates, read from its timing tables. Sign-off keeps the
-worst path at each endpoint, so a port whose path is not the worst at its
-endpoint is missing from a cell, and its own slack is larger.
+port registers. The slacks are the worst over the ports of each row, with
+extracted parasitics and 5% derates, from the timing tables of the
+sign-off named in the caption; ``scripts/port_slack.py`` writes the table
+below from them. Sign-off keeps the worst path at each endpoint, so a port
+whose path is not the worst at its endpoint is missing from a cell, and its
+own slack is larger.
 
-.. list-table:: Port slack in the functional mode, run ``base_eco``
-   :header-rows: 1
-
-   * - ports
-     - budget (input delay or output delay)
-     - setup SS / TT / FF (ps)
-     - hold SS / TT / FF (ps)
-   * - ``site_valid``, ``site_data``
-     - 425 ps, min 0
-     - +24.4 / +192.9 / +284.0
-     - +79.9 / +41.6 / +16.0
-   * - ``site_ready``
-     - 375 ps, min 0
-     - +280.3 / +350.2 / +389.0
-     - +213.5 / +152.0 / +116.8
-   * - ``pos_valid``, ``pos_data``
-     - 375 ps, min 0
-     - +246.0 / +344.3 / +400.2
-     - +102.4 / +69.2 / +52.1
-   * - ``pos_ready``
-     - 425 ps, min 0
-     - +66.3 / +183.3 / +244.1
-     - +91.1 / +68.3 / +59.3
-   * - APB inputs and ``apb_rst_n``
-     - 4.5 ns, min 0
-     - +4714.1 / +4863.6 / +4938.5
-     - +29.8 / +19.6 / +9.2
-   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
-     - 4.5 ns, min 0
-     - +4978.4 / +5052.9 / +5094.2
-     - +94.5 / +64.7 / +46.4
-   * - ``rst_n``
-     - 424 ps (45% of the period), min 0
-     - +206.2 / +289.9 / +335.9
-     - +56.5 / +37.3 / +24.5
+.. include:: port_slack.rst
 
 Every budget is met at every corner. ``apb_enable`` is not read, and
-``scan_en`` is held low in this mode. In scan shift every port has 4.5 ns
-against a 10 ns clock. The worst port setup slack there is +4714.1 ps at
-SS, and hold is as in the functional mode.
+``scan_en`` is held low in the functional mode. In scan shift every port
+has 4.5 ns against a 10 ns clock; the worst setup there is ``scan_en`` into
+the clock gates' test enables.
 
 APB
 ---
@@ -397,18 +361,14 @@ but not timed.
 Open items
 ----------
 
-``signoff/pending`` lists the one pin over the slew limit. What the chip
-team should know:
+Nothing is pending for ``rbi``. What the chip team should know:
 
-- ``g_reduce[1].u_lane/_10581_/CI`` is 414.8 ps at SS against 320 ps, in
-  both modes (269.3 ps at TT): a full adder's sum output drives a carry
-  input 36.5 um away with no buffer. The current layout is not signed off
-  until that net is buffered.
 - The margins that decide a top's own checks are thin at the block's edge:
   hold at FF +1.1 ps inside the block (a top that times the block flat may
   see 4 to 6 ps less), port-register skew 47.0 ps at FF against 47.15 ps,
-  and ``site_data`` setup +24.4 ps at SS in release 1.1's tables. Setup
-  inside the block is +11.4 ps at SS.
+  ``site_data`` setup +21.8 ps at SS and port hold +5.9 ps at FF (APB
+  inputs). Setup inside the block is +11.4 ps at SS, and the worst slew at
+  SS is 300.7 ps against 320 ps.
 - The hold margin ECO (``make eco-hold``) ran only on release 1.2's
   database, where its first attempt raised hold at FF to +6.64 ps and
   lowered setup below release 1.2's; it has not run on the current layout

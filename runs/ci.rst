@@ -310,3 +310,11 @@ beside an electrical-only sign-off run: model tests (12 passed), design,
 bench (15 of 15), coverage and mutants, the four-state run, the flow
 check, ``signoff run --early`` (PARTIAL, 4 passed), the floorplan check
 and the scan shift through 8 chains.
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 0b59b6d (the ECO
+stage's flavour steps, the shared chain walk, the slew row gone from the
+pending list) passed in 11 minutes 34 seconds of wall time, beside the
+sign-off of the current layout (8 threads) and the views: model tests (12
+passed), design, bench (15 of 15), coverage and mutants, the four-state
+run, the flow check, ``signoff run --early`` (PARTIAL, 4 passed), the
+floorplan check and the scan shift through 8 chains.

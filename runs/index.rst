@@ -379,6 +379,17 @@ standard cells after synthesis, macros apart.
      - 0 router violations; one pin over the slew limit
      - 141,553 synthesized cells; 157,300 placed
      - :doc:`mends`
+   * - ``base_eco`` again from the same route, ECO stage of d79ee0c
+     - a7864bf (flow of d79ee0c, sign-off at 0b59b6d)
+     - sign-off
+     - +11.4 at SS on extracted wires (+4.5 before the ECO stage)
+     - 0
+     - +1.1 ps at FF, both modes
+     - none at global route
+     - 0 router violations; no slew miss (worst 300.7 ps at SS); SIGNOFF
+       PASS
+     - 141,553 synthesized cells; 157,300 placed
+     - :doc:`mends`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once
@@ -412,4 +423,5 @@ results up to placement.
 
 runs/signoff.csv is generated: ``signoff run ... --record``, which ``make
 signoff`` passes, writes the figures of the run that it judged there. The
-committed file holds those of run ``base_eco`` (release 1.1).
+committed file holds those of the current layout's ``base_eco`` (the
+sign-off at 0b59b6d).

@@ -300,3 +300,79 @@ FLOW_VARIANT=base_eco`` (13 min) wrote the views; both view checks passed
 stripes open) and failed on their wrong inputs (31 and 1,202 failures).
 The earliest outputs came up to 29.7 ps (SS), 21.7 ps (TT) and 17.3 ps
 (FF) before the abstracts' figures.
+
+Slew pin
+--------
+
+Cause. The net of ``g_reduce[1].u_lane/_10581_/CI`` lies in a cone that
+tie cells hold constant: ``_10471_``'s inputs come from full adders fed by
+TIEHI and TIELO cells, and ``report_checks -through`` the pin, with
+``-unconstrained``, finds no path. The flow's ``repair_design`` at global
+route (run twice, the second time in ``flow/grt_post.tcl``) left the net
+at 402.4 ps by its own estimate. The ECO stage swapped its driver one
+flavour faster (RVT to LVT), saw that the miss count did not fall, and put
+the RVT cell back. A probe on sign-off's SS parasitics of the final
+database gave, for ``_10471_`` as FAx1 in each flavour: RVT 414.8 ps, LVT
+324.6 ps, SLVT 277.3 ps.
+
+Fix (d79ee0c). The stage's slew swaps now step a driver through the
+faster flavours in turn until the miss count falls, within the hold
+margin and the SLVT share, and keep the driver's own cell if no flavour
+helps. No buffer and no routing were needed.
+
+Run. ``make eco`` (4 threads, 9 min 29 s) from ``base/5_route.odb`` of
+this layout, then ``make orfs-finish FLOW_VARIANT=base_eco`` (11 min 55
+s):
+
+.. code-block:: text
+
+   [INFO FLW-0903] ECO: 2 slew swaps kept for 2 drivers.
+   ECO swap g_reduce\[1\].u_lane/_10252_ FAx1_ASAP7_75t_R -> FAx1_ASAP7_75t_L
+   ECO swap g_reduce\[1\].u_lane/_10471_ FAx1_ASAP7_75t_R -> FAx1_ASAP7_75t_SL
+   (the six other swaps as before)
+   [INFO FLW-0901] ECO: 8 flavour swaps, 0 cells added, 0 moved or resized, 0 removed, 0 nets to reroute.
+     slow   setup          4.5        0.0         10.4        0.0
+     slow   hold         -11.4      -11.4         14.6        0.0
+     fast   setup        232.5        0.0        232.5        0.0
+     fast   hold          -6.6       -6.8          1.1        0.0
+     slew violations 2 -> 0, capacitance violations 0 -> 0, SLVT share 4.3% -> 4.3%
+
+Sign-off, ``signoff run signoff/rbi.toml -D variant=base_eco --out
+build/signoff -j 8 --record`` at 0b59b6d (the slew row removed from
+signoff/pending first), 44 min 3 s, 15.5 GB peak:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1022 s
+   PASS  slack        36 of 36 items passed, 1025 s
+   PASS  clocks       16 of 16 items passed, 2067 s
+   SIGNOFF PASS rbi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slew, both modes: 300.7 ps at SS (``g_reduce[1].u_lane/_10525_/B``),
+209.7 ps at TT, 211.6 ps at FF. Setup, hold, port skew, IR drop, power
+and wire length are as in the sign-off at c4c2e0e above (power 39.3839
+against 39.3838 mW). Beside it: ``make check-floorplan-final`` (SLVT 6,834
+of 157,300 cells, 4.3%; chains as before), ``make scan-shift-final``
+(eight chains pass on the shift cone and on the whole ``6_final.v``),
+``make memory-slack FLOW_VARIANT=base_eco`` (as before) and ``make views
+FLOW_VARIANT=base_eco`` (12 min 32 s; both checks passed, and failed on
+their wrong inputs with 31 and 1,202 failures; earliest outputs 29.7,
+21.7 and 17.3 ps before the abstracts' figures at SS, TT and FF). The
+placement picture drawn from the new final database is byte-identical to
+the committed one.
+
+The port slack tables of the integration notes were recomputed from this
+sign-off's timing tables by ``scripts/port_slack.py``; the worst port
+setup is ``site_data`` at +21.8 ps (SS) and the worst port hold the APB
+inputs at +5.9 ps (FF).
+
+Noticed on the way: 3,288 of the 16,544 full adders of ``base/5_route.odb``
+have an input tied by one of its 7,317 tie cells (3,497 cells with a tied
+input, 698 um2). Synthesis maps the carry-save trees' constant rows into
+full adders rather than folding them; this layout keeps them.
+
+Chain walk. Since 8e59f8b the floorplan check and the chain trace source
+one walk (``scripts/scan_walk.tcl``). On ``base/3_3_place_gp.odb`` both
+gave the figures they gave before; on a copy with an AND2 cut into chain 3
+and one scan flop's SE behind a NAND2 from ``scan_en``, the floorplan check
+failed with five items and the chain trace with FLW-0562.

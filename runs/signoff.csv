@@ -10,7 +10,7 @@ rbi,exceptions,9
 rbi,hold_slack_ns,0.001108
 rbi,max_delays_ns,10.943
 rbi,period_ns,0.943
-rbi,power_mw,39.3838
+rbi,power_mw,39.3839
 rbi,setup_slack_ns,0.011381
 rbi,synth_cells,141553
 rbi,timed_endpoints,88233

@@ -21,17 +21,18 @@ and east of the macro row, the reduce lanes in the south-west, the rebuild
 lanes and the output in the south-east.
 
 **Status.** The current layout, built from synthesis at dbbd58a (RTL of
-a7864bf), gave SIGNOFF FAIL at `rbi` on one item and passed the 27 others,
-the lock compared: one pin is over the 320 ps slew limit at SS, in both
-modes (`g_reduce[1].u_lane/_10581_/CI`, 414.8 ps), and signoff/pending now
-lists it. The current layout is therefore not signed off. The last layout
-that signed off is release 1.2 (87fb103, runs/release.rst), built from the
-RTL before a7864bf, which loses a frame after a small first body. The
-current layout carries the three mends of the run record Throughput, shift
-mode and final-database checks: the reduce lanes start every body at the
-launch phase, shift mode clocks every flop behind a clock gate, and `make
-signoff` checks the SLVT share and the scan chains on the final database
-and netlist.
+a7864bf) and taken through the ECO stage of d79ee0c, gave SIGNOFF PASS at
+`rbi` at 0b59b6d: 28 checks passed, the lock compared, nothing pending. It
+carries the three mends of the run record Throughput, shift mode and
+final-database checks: the reduce lanes start every body at the launch
+phase, shift mode clocks every flop behind a clock gate, and `make signoff`
+checks the SLVT share and the scan chains on the final database and
+netlist. The ECO stage of d79ee0c steps a slew miss's driver through
+faster flavours until the miss falls; on this layout that took the one pin
+over the slew limit at SS (414.8 ps) to 277 ps (run record Throughput,
+shift mode and final-database checks, section Slew pin). Releases 1.0 to
+1.2 (runs/release.rst) were built from the RTL before a7864bf, which loses
+a frame after a small first body.
 
 The hold margin ECO (`make eco-hold`, `make signoff-hold`,
 flow/eco_hold.tcl, signoff/rbi_hold.toml) was written for release 1.2's
@@ -44,7 +45,7 @@ attempts did not finish their routes (run record Hold margin ECO).
 
 Every figure below is from the sign-off of `base_eco` of the current
 layout (`signoff run signoff/rbi.toml -D variant=base_eco --record` at
-c4c2e0e, on this project's machine, 2026-12-26; figures in
+0b59b6d, on this project's machine, 2026-12-26, SIGNOFF PASS; figures in
 runs/signoff.csv), unless the last column names another source. Release
 1.2's figures are in runs/release.rst.
 
@@ -59,10 +60,10 @@ runs/signoff.csv), unless the last column names another source. Release
 | outline | 307.152 x 170.64 um (at most 52,413 um2) | 52,412.4 um2; starting utilization 53.7%, final 63.1% | sign-off goals, placement; `make check-floorplan-final` |
 | core clock | 943 ps at SS | setup +11.4 ps at SS, +184.8 ps at TT, +244.3 ps at FF; shift mode +2,105 ps at SS (`scan_en` into a clock gate's SE) | sign-off slack |
 | hold | no violation at SS, TT, FF | +14.6 / +9.7 / +1.1 ps at SS / TT / FF, both modes, shift mode with every flop clocked | sign-off slack |
-| port budgets | the specification's, every corner | all met (sign-off's port checks); the port slack tables in doc/integration.rst are release 1.1's and were not recomputed | sign-off timing tables |
+| port budgets | the specification's, every corner | all met; worst port setup +21.8 ps (`site_data` at SS), worst port hold +5.9 ps (APB inputs at FF); tables in doc/integration.rst | sign-off timing tables, `scripts/port_slack.py` |
 | clock tree | port registers within 47.15 ps of their mean; clock-pin slew 60 ps at TT | 46.1 / 45.3 / 47.0 ps at SS / TT / FF; 52.5 ps, none over | sign-off clocks |
-| slew and load | 320 ps at SS | **1 pin over at SS in both modes: `g_reduce[1].u_lane/_10581_/CI` at 414.8 ps** (a full adder's sum output driving a carry input 36.5 um away, unbuffered; pending); none over at TT and FF (worst 269.3 and 211.6 ps); capacitance none over at any corner | sign-off electrical |
-| SLVT share | at most 28% | 4.3% (6,833 of 157,300 cells) | `make check-floorplan-final` |
+| slew and load | 320 ps at SS | none over at any corner in either mode; worst 300.7 ps at SS (`g_reduce[1].u_lane/_10525_/B`), 209.7 ps at TT, 211.6 ps at FF; capacitance none over | sign-off electrical |
+| SLVT share | at most 28% | 4.3% (6,834 of 157,300 cells) | `make check-floorplan-final` |
 | scan | eight chains | eight chains of 2,757 to 2,758 flops, one lockup latch, 3,424 buffers on them; shift simulation passes on the shift cone and on the whole final netlist | `make scan-shift-final` |
 | four-state run | no control output unknown after each reset | pass for each reset alone and both | `make fourstate` |
 | M7 reservation | a third of the tracks | 15 stripes, 1,605 of 4,799 tracks (33.4%); 3,219 um of M7 signal wire, none in a stripe (LEF check) | floorplan check, sign-off routing, `make views` |
@@ -71,7 +72,7 @@ runs/signoff.csv), unless the last column names another source. Release
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.20% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.4 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +594.9 ps setup, +85.2 ps hold; APB bank select +211.0 ps and +206.8 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 11 min 4 s on a clean clone of 335a2b1 | runs/ci.rst |
+| CI time | near 20 minutes | 11 min 34 s on a clean clone of 0b59b6d | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
@@ -83,30 +84,36 @@ The current layout was built from synthesis at dbbd58a (RTL of a7864bf)
 on this project's machine, each step with the command that `make signoff`
 runs, in this order: `make orfs-grt` (synthesis to global route, 8
 threads, 2 h 05 min 34 s), the route memory check and `make orfs-route
-NUM_CORES=12` (1 h 50 min 40 s, 0 violations), `make eco` (seven swaps, 411 s), `make orfs-finish
-FLOW_VARIANT=base_eco`, then the sign-off with `--record` side by side
-with `make check-floorplan-final`, `make scan-shift-final`, `make
-memory-slack FLOW_VARIANT=base_eco` and `make views
-FLOW_VARIANT=base_eco`. The flow checks (`make global-place`), the
-four-state run and the clock report ran on the same databases while the
-router ran. `make signoff` itself, which runs all of these one after
-another, was not run as one command on this layout. The run record Throughput, shift mode and final-database checks
-gives the figures of each step.
+NUM_CORES=12` (1 h 50 min 40 s, 0 violations). The ECO stage and all
+after it were then run again from that route at d79ee0c: `make eco`
+(eight swaps, none rerouted, 9 min 29 s), `make orfs-finish
+FLOW_VARIANT=base_eco` (11 min 55 s), then the sign-off with `--record`
+at 0b59b6d (44 min 3 s) side by side with `make check-floorplan-final`,
+`make scan-shift-final`, `make memory-slack FLOW_VARIANT=base_eco` and
+`make views FLOW_VARIANT=base_eco`. The flow checks (`make
+global-place`), the four-state run and the clock report ran on the same
+databases while the router ran. `make signoff` itself, which runs all of
+these one after another, was not run as one command on this layout. The
+run record Throughput, shift mode and final-database checks gives the
+figures of each step.
 
 Releases 1.0 to 1.2 were built from the RTL before a7864bf; runs/release.rst
 records them.
 
 ## Open
 
-- One pin over the slew limit at SS: `g_reduce[1].u_lane/_10581_/CI` at
-  414.8 ps against 320 ps, in both modes (269.3 ps at TT). The net runs
-  from a full adder's sum output (FAx1 SN) to a carry input 36.5 um away
-  in the same row, with no buffer; the global-route repairs did not
-  buffer it, and the ECO stage swaps cells only. A buffer on that net,
-  routed by an incremental ECO, or a tighter slew margin on the adders'
-  outputs in the flow, is the next step.
-- Margins that are thin in the current sign-off: hold at FF +1.1 ps and
-  port skew 47.0 ps at FF against 47.15 ps. A top that sees its own hold
+- Constant logic left by synthesis: 3,288 of the 16,544 full adders
+  (FAx1) have an input tied by one of 7,317 tie cells (about 700 um2 of
+  cells with a tied input, counted on `base/5_route.odb`), mostly in the
+  carry-save trees where sign and constant rows enter. The nets behind
+  them are held constant, so no timing path crosses them and the flow's
+  repair_design leaves their slew as it is; the slew pin that the ECO
+  stage now mends was one of them. Folding constants before the adders
+  are mapped would need a new layout; the slew limit on such nets is
+  still judged by sign-off.
+- Margins that are thin in the current sign-off: hold at FF +1.1 ps,
+  port skew 47.0 ps at FF against 47.15 ps, and slew at SS 300.7 ps
+  against 320 ps (`g_reduce[1].u_lane/_10525_/B`). A top that sees its own hold
   4 to 6 ps worse than a block alone needs that margin inside the block;
   the ECO stage aims at 1 ps of hold, and the hold margin ECO has not run
   on this layout.
@@ -152,9 +159,9 @@ records them.
 - The timing views of the macros are typical only, so every path through
   an SRAM is an estimate, as is the macro power.
 
-signoff/pending holds two rows: the slew pin above (`rbi:electrical`),
-and the hold margin ECO's configuration (`rbi_hold:goals:setup_slack_ns`,
-its first attempt's setup on release 1.2's database). The block is flat,
+signoff/pending holds one row, for the hold margin ECO's configuration
+(`rbi_hold:goals:setup_slack_ns`, its first attempt's setup on release
+1.2's database); nothing is pending for `rbi`. The block is flat,
 so flat timing across levels does not apply.
 
 ## Hand-off views
@@ -179,7 +186,7 @@ abstract (doc/integration.rst, section Views). None of them is committed.
 | tests/ | model tests; tests/cases/ holds vectors made by `python3 -m model.make_cases` |
 | constraints/ | `func.sdc` and `shift.sdc` for sign-off; `flow.sdc`, the functional mode with `scan_en` free, for the flow |
 | flow/ | flow settings, our synthesis script and Tcl hooks |
-| scripts/ | our own checks (floorplan, four-state run, scan shift simulation, LEF and timing abstracts), reports (clock, path groups, memory slack, pins) and the placement picture |
+| scripts/ | our own checks (floorplan, four-state run, scan shift simulation, LEF and timing abstracts), reports (clock, path groups, memory slack, pins, port slack) and the placement picture |
 | signoff/ | sign-off configuration, locked limits and pending list |
 | doc/ | specification (plan.rst), interface, memory map, integration notes, design review |
 | runs/ | run table and run records |
