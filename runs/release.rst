@@ -1,6 +1,44 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 2c83b0c. Its database is ``base_eco`` of the current
+layout: synthesis to detailed route at dbbd58a (RTL of a7864bf, with the
+three mends of the run record Throughput, shift mode and final-database
+checks), then the ECO stage of d79ee0c, the final stage, own checks, the
+sign-off with ``--record`` at 0b59b6d (SIGNOFF PASS, 28 passed) and the
+views, each step as the run record gives it. ``make signoff`` was not run
+as one command for it.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/rbi.toml -D variant=base_eco --out
+build/signoff-release -j 8 --release`` in a git worktree of 2c83b0c beside
+the project's checkout (so with the lock beside it), on a hard-linked copy
+of the checkout's ``base_eco`` results, 42 min 58 s of wall time (17.7 GB
+peak), with nothing else running:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 863 s
+   PASS  clocks       16 of 16 items passed, 1852 s
+   PASS  routing      6 of 6 items passed, 2564 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rbi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"verdict": "PASS"`` and ``"release": true``, and the
+record check found every figure within its bar of runs/signoff.csv (the
+sign-off at 0b59b6d). Against release 1.2: setup at SS +11.4 against +11.9
+ps, hold at FF +1.1 against +1.05 ps, port skew at FF 47.0 against 44.2 ps,
+worst slew at SS 300.7 against 315.5 ps, power 39.4 against 39.1 mW; the
+throughput after a small first body is 20 cycles a body, where release 1.2
+lost a frame.
+
 Release 1.2
 -----------
 

@@ -30,9 +30,10 @@ checks the SLVT share and the scan chains on the final database and
 netlist. The ECO stage of d79ee0c steps a slew miss's driver through
 faster flavours until the miss falls; on this layout that took the one pin
 over the slew limit at SS (414.8 ps) to 277 ps (run record Throughput,
-shift mode and final-database checks, section Slew pin). Releases 1.0 to
-1.2 (runs/release.rst) were built from the RTL before a7864bf, which loses
-a frame after a small first body.
+shift mode and final-database checks, section Slew pin). This layout is
+release 1.3 (2c83b0c): `signoff run ... --release` passed on it
+(runs/release.rst). Releases 1.0 to 1.2 were built from the RTL before
+a7864bf, which loses a frame after a small first body.
 
 The hold margin ECO (`make eco-hold`, `make signoff-hold`,
 flow/eco_hold.tcl, signoff/rbi_hold.toml) was written for release 1.2's
@@ -46,8 +47,9 @@ attempts did not finish their routes (run record Hold margin ECO).
 Every figure below is from the sign-off of `base_eco` of the current
 layout (`signoff run signoff/rbi.toml -D variant=base_eco --record` at
 0b59b6d, on this project's machine, 2026-12-26, SIGNOFF PASS; figures in
-runs/signoff.csv), unless the last column names another source. Release
-1.2's figures are in runs/release.rst.
+runs/signoff.csv), unless the last column names another source. The
+release run of 1.3 at 2c83b0c gave the same figures; earlier releases'
+figures are in runs/release.rst.
 
 | target | specification | current layout (`base_eco`) | source |
 |---|---|---|---|
@@ -97,8 +99,8 @@ these one after another, was not run as one command on this layout. The
 run record Throughput, shift mode and final-database checks gives the
 figures of each step.
 
-Releases 1.0 to 1.2 were built from the RTL before a7864bf; runs/release.rst
-records them.
+Release 1.3 is this layout at 2c83b0c; releases 1.0 to 1.2 were built
+from the RTL before a7864bf. runs/release.rst records them.
 
 ## Open
 
@@ -209,8 +211,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 335a2b1
-with an empty HOME in 11 minutes 4 seconds (runs/ci.rst).
+installs what it needs and calls it; it passed on a clean clone of 0b59b6d
+with an empty HOME in 11 minutes 34 seconds (runs/ci.rst).
 
 Other targets:
 
