@@ -84,8 +84,9 @@ utl::info FLW 902 "ECO: $hold_swaps hold swaps kept of $hold_tried tried on $hol
 # The driver of each net with a slew miss is made faster one flavour at a
 # time until the misses fall, while the SLVT share allows it and its hold
 # slack stays within the margin; a driver that no flavour helps keeps its
-# own. These are mostly nets in cones held constant by tie cells, which no
-# timing path crosses and which the flow's repair_design leaves as they are.
+# own. The miss that sign-off found on this block's route was on a net in a
+# cone held constant by tie cells, which no timing path crosses, and which
+# the flow's repair_design left.
 set slew_swaps 0
 set drivers [dict create]
 foreach {pin slack} [slew_violators] {

@@ -29,7 +29,8 @@ phase, shift mode clocks every flop behind a clock gate, and `make signoff`
 checks the SLVT share and the scan chains on the final database and
 netlist. The ECO stage of d79ee0c steps a slew miss's driver through
 faster flavours until the miss falls; on this layout that took the one pin
-over the slew limit at SS (414.8 ps) to 277 ps (run record Throughput,
+over the slew limit at SS (414.8 ps) to 277.3 ps on sign-off's SS
+parasitics (run record Throughput,
 shift mode and final-database checks, section Slew pin). This layout is
 release 1.3 (2c83b0c): `signoff run ... --release` passed on it
 (runs/release.rst). Releases 1.0 to 1.2 were built from the RTL before
@@ -106,11 +107,11 @@ from the RTL before a7864bf. runs/release.rst records them.
 
 - Constant logic left by synthesis: 3,288 of the 16,544 full adders
   (FAx1) have an input tied by one of 7,317 tie cells (about 700 um2 of
-  cells with a tied input, counted on `base/5_route.odb`), mostly in the
-  carry-save trees where sign and constant rows enter. The nets behind
-  them are held constant, so no timing path crosses them and the flow's
-  repair_design leaves their slew as it is; the slew pin that the ECO
-  stage now mends was one of them. Folding constants before the adders
+  cells with a tied input, counted on `base/5_route.odb`); the ones
+  examined sit in a reduce lane's multiplier tree. Nets behind them can
+  be held constant, so that no timing path crosses them; the flow's
+  repair_design left one such net over the slew limit on this layout
+  (`g_reduce[1].u_lane/_10581_/CI`), which the ECO stage now mends. Folding constants before the adders
   are mapped would need a new layout; the slew limit on such nets is
   still judged by sign-off.
 - Margins that are thin in the current sign-off: hold at FF +1.1 ps,
