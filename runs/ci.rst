@@ -318,3 +318,10 @@ sign-off of the current layout (8 threads) and the views: model tests (12
 passed), design, bench (15 of 15), coverage and mutants, the four-state
 run, the flow check, ``signoff run --early`` (PARTIAL, 4 passed), the
 floorplan check and the scan shift through 8 chains.
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 933c2e1 (release
+1.3's records and README) passed in 11 minutes 27 seconds of wall time,
+with nothing else running: model tests (12 passed), design, bench (15 of
+15), coverage and mutants, the four-state run, the flow check, ``signoff
+run --early`` (PARTIAL, 4 passed), the floorplan check and the scan shift
+through 8 chains.

@@ -75,7 +75,7 @@ figures are in runs/release.rst.
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.20% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.4 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +594.9 ps setup, +85.2 ps hold; APB bank select +211.0 ps and +206.8 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 11 min 34 s on a clean clone of 0b59b6d | runs/ci.rst |
+| CI time | near 20 minutes | 11 min 27 s on a clean clone of 933c2e1 | runs/ci.rst |
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
@@ -212,8 +212,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 0b59b6d
-with an empty HOME in 11 minutes 34 seconds (runs/ci.rst).
+installs what it needs and calls it; it passed on a clean clone of 933c2e1
+with an empty HOME in 11 minutes 27 seconds (runs/ci.rst).
 
 Other targets:
 
