@@ -319,6 +319,10 @@ passed), design, bench (15 of 15), coverage and mutants, the four-state
 run, the flow check, ``signoff run --early`` (PARTIAL, 4 passed), the
 floorplan check and the scan shift through 8 chains.
 
+A run of ``.ci/run`` on a clean clone of 374f863 was stopped after about
+four minutes, in its simulation checks, when 933c2e1 (README and a comment)
+followed; it gave no result.
+
 ``.ci/run`` with an empty ``HOME`` on a clean clone of 933c2e1 (release
 1.3's records and README) passed in 11 minutes 27 seconds of wall time,
 with nothing else running: model tests (12 passed), design, bench (15 of

@@ -387,9 +387,9 @@ standard cells after synthesis, macros apart.
      - +1.1 ps at FF, both modes
      - none at global route
      - 0 router violations; no slew miss (worst 300.7 ps at SS); SIGNOFF
-       PASS
+       PASS, views; release run at 2c83b0c SIGNOFF PASS (release 1.3)
      - 141,553 synthesized cells; 157,300 placed
-     - :doc:`mends`
+     - :doc:`mends`, :doc:`release`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once

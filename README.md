@@ -13,7 +13,10 @@ scan, placement, clock and ECO hooks.
 ![Placement](doc/placed.png)
 
 Placement of the current layout on its final database after the ECO stage
-(`base_eco/6_final.odb` of the run in the table below), drawn by
+(`base_eco/6_final.odb` of the ECO stage of d79ee0c, signed off at
+0b59b6d; the drawing of that database is byte-identical to the one
+committed in 335a2b1 from the database before it, since the ECO stage
+only swapped flavours), drawn by
 `scripts/draw_placement.py`; filler and tap cells are left white. Macros are
 dark grey: four pairs along the north edge and the constants column, split
 by a 2.16 um gap, at the north-east corner. The rotation engine lies under
@@ -48,8 +51,12 @@ attempts did not finish their routes (run record Hold margin ECO).
 Every figure below is from the sign-off of `base_eco` of the current
 layout (`signoff run signoff/rbi.toml -D variant=base_eco --record` at
 0b59b6d, on this project's machine, 2026-12-26, SIGNOFF PASS; figures in
-runs/signoff.csv), unless the last column names another source. The
-release run of 1.3 at 2c83b0c gave the same figures; earlier releases'
+runs/signoff.csv), unless the last column names another source. Of the
+own checks named there, `make check-floorplan-final`, `make
+scan-shift-final`, `make memory-slack` and `make views` ran on the same
+final database beside that sign-off (scripts of 0b59b6d); `make fourstate`
+ran during the route, at dbbd58a. The release run of 1.3 at 2c83b0c gave
+the same figures; earlier releases'
 figures are in runs/release.rst.
 
 | target | specification | current layout (`base_eco`) | source |
