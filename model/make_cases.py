@@ -6,7 +6,7 @@ import numpy as np
 from . import rbi_fixed as fx
 from .rbi_model import (
     ADDRESS_BODY_COUNT, Block, RigidType, body_writes, conjugate_momentum, frame_writes, molecule,
-    quantize, site_record, split_position_record, thermal_body, type_writes)
+    quantize, site_positions, site_record, split_position_record, thermal_body, type_writes)
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 FORCE_SPREAD = 500.0                             # kJ/mol/nm, each component of a site force
@@ -25,6 +25,7 @@ class Case:
         self.types = {}
         self.body_count = 0
         self.zero_force = set()
+        self.set_forces = {}                         # (step, body, site): force, in place of the drawn one
         self.wrong_body = {}
         self.kinds = []
         self.sites = []
@@ -69,7 +70,9 @@ class Case:
                 for record in previous:
                     site, body, position = split_position_record(record)
                     force = [0, 0, 0]
-                    if body not in self.zero_force:
+                    if (len(self.kinds), body, site) in self.set_forces:
+                        force = self.set_forces[len(self.kinds), body, site]
+                    elif body not in self.zero_force:
                         force = [quantize(f, fx.FF) for f in self.rng.normal(size=3) * FORCE_SPREAD]
                     records.append(site_record(self.wrong_body.get((body, site), body), position, force))
                 self.sites += records
@@ -179,6 +182,13 @@ def axes(lanes):
     body = case.add_body(0, [quantize(c, fx.FX) for c in (1.0, 3.0, 2.0)], [0, 0, 0],
                          [-473038328, 73463200, -937524171, -211678604], [3932961, 12213532, 72211, -4870098])
     case.zero_force.add(body)
+
+    # Torques whose kick products fall one LSB under a rounding half and on
+    # it: a carry-save sum one LSB high moves a component of p' of the first,
+    # one LSB low that of the second, and no random force reaches either edge.
+    half = 1 << (fx.SHIFT_TORQUE - 1)
+    torque_rounding_body(case, 0, half - 1, (3.0, 1.0, 2.0))
+    torque_rounding_body(case, 0, half, (3.0, 3.0, 2.0))
     case.run(["normal", "normal"])
     assert not case.block.angle_error
     return case
@@ -198,6 +208,49 @@ def limit_body(case, type_index, target, center=None):
     center = [quantize(c, fx.FX) for c in center]
     body = case.add_body(type_index, center, [0, 0, 0], [1 << fx.FQ, 0, 0, 0], [0, momentum, 0, 0])
     case.zero_force.add(body)
+    return body
+
+
+def torque_rounding_body(case, type_index, residue, center):
+    """A body at rest in the lab axes, pushed at one site in the first step so that one
+    component of its torque, times K, is `residue` modulo 2^SHIFT_TORQUE.
+
+    The kick rounds tau K at SHIFT_TORQUE bits, so a residue one under the half
+    or at the half puts the kick on the edge of a rounding step: a sum one LSB
+    high or low moves that component of p' by one LSB (q0 = 1). Its other
+    steps have no force, and it draws no random number."""
+    modulus = 1 << fx.SHIFT_TORQUE
+    target = residue * pow(fx.K, -1, modulus) % modulus
+    target -= modulus if target >= modulus // 2 else 0
+    q = [1 << fx.FQ, 0, 0, 0]
+    center = [quantize(c, fx.FX) for c in center]
+    offsets = case.types[type_index].quantized_offsets()
+    levers = [[fx.wrap(r - c, fx.LEVER_W) for r, c in zip(position, center)]
+              for position in site_positions(center, q, offsets)]
+    # tau_c = rnd(d_a f_b - d_b f_a, CROSS_SHIFT) with (c, a, b) cyclic; the site and
+    # component with the longest lever across the axis need the least force.
+    site, axis = max(((s, c) for s in range(len(levers)) for c in range(3)
+                      if levers[s][(c + 1) % 3] and levers[s][(c + 2) % 3]),
+                     key=lambda sc: min(abs(levers[sc[0]][(sc[1] + 1) % 3]), abs(levers[sc[0]][(sc[1] + 2) % 3])))
+    a, b = (axis + 1) % 3, (axis + 2) % 3
+    d_a, d_b = levers[site][a], levers[site][b]
+    for f_a in range(1 << fx.CROSS_SHIFT):
+        estimate = ((target << fx.CROSS_SHIFT) + d_b * f_a) // d_a
+        f_b = next((f for f in range(estimate - 2, estimate + 3)
+                    if fx.rnd(d_a * f - d_b * f_a, fx.CROSS_SHIFT) == target), None)
+        if f_b is not None:
+            break
+    else:
+        raise ValueError(f"no force gives torque {target}")
+    force = [0, 0, 0]
+    force[a], force[b] = f_a, f_b
+    sites = [(list(map(sum, zip(center, lever))), force if s == site else [0, 0, 0])
+             for s, lever in enumerate(levers)]
+    torque, _ = fx.reduce_body(center, sites)
+    assert torque[axis] * fx.K % modulus == residue
+    body = case.add_body(type_index, center, [0, 0, 0], q, [0, 0, 0, 0])
+    case.zero_force.add(body)
+    case.set_forces[0, body, site] = force
     return body
 
 
@@ -302,7 +355,9 @@ DESCRIPTIONS = {
     "rebuild": "16 bodies of the mixed types; one rebuild step after the load, no site records",
     "axes": "18 bodies spinning about principal axes 1, 2 and 3 (sub-rotation angles 0.03 to 0.1), "
             "2 thermal bodies, 1 at rest in the lab axes with a full-step zeta of 2^27 - 873, "
-            "and 1 water body with no force whose full-step update of p3 rounds across a carry-save row's bit 15; "
+            "1 water body with no force whose full-step update of p3 rounds across a carry-save row's bit 15, "
+            "and 2 water bodies at rest in the lab axes, pushed at one site in the first step, whose torque "
+            "about one lab axis times the time-step constant falls one LSB under a rounding half and on it; "
             "two normal steps",
     "angle": "12 water bodies; full-step zeta of exactly 2^27 and -2^27 (no error) and 2^27 + 1 "
              "(body 5) and -2^27 - 1 (body 9); ANGLE_ERR_BODY = 5",
