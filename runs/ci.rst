@@ -329,3 +329,17 @@ with nothing else running: model tests (12 passed), design, bench (15 of
 15), coverage and mutants, the four-state run, the flow check, ``signoff
 run --early`` (PARTIAL, 4 passed), the floorplan check and the scan shift
 through 8 chains.
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 1882cc5 (two
+bodies added to the ``axes`` vectors) passed in 34 minutes 44 seconds of
+wall time, with nothing else running, on a machine other than that of
+the run on 933c2e1 (of the same kind, 15 cores and 48 GiB): model tests
+(12 passed), design, bench (15 of 15), coverage and mutants, the
+four-state run, the flow check, ``signoff run --early`` (PARTIAL, 4
+passed), the floorplan check and the scan shift through 8 chains. The
+simulation side ended after about 9 minutes 20 seconds, and the flow side
+set the time. Where this record gives an earlier time for a step, the
+step took two to two and a half times as long: bench 125 s (69 s in ``build/so-h1``),
+coverage 176 s (70.5 s), mutants 546 s (289.7 s), synthesis 8:49 (3:38 in
+``r5``) and global placement's step 5:12 (1:58 in the run on d4dd68f).
+The cause was not looked into.

@@ -62,7 +62,7 @@ figures are in runs/release.rst.
 | target | specification | current layout (`base_eco`) | source |
 |---|---|---|---|
 | throughput | at most 20 cycles a body | 20.00; consecutive bodies 20 cycles apart after a four-site body 0 | sign-off bench, `test=workload`, `test=spacing` |
-| bench runs | all pass | RTL 11 of 11 runs; synthesized and final netlists 22 of 22 from four starting states each | sign-off bench, gatesim |
+| bench runs | all pass | RTL 11 of 11 runs; synthesized and final netlists 22 of 22 from four starting states each, with the vectors before 1882cc5 (below the table) | sign-off bench, gatesim |
 | equivalence | final netlist against synthesis and RTL | pass; against the RTL, 84 of 68,553 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
 | mutants | sign-off's bars (85% all, 70% control) | 96.7% and 95.0%; the two survivors are shown equivalent in the bench (Open) | sign-off mutants |
 | coverage | 90% of lines and branches | lines 99.6%, branches 98.3% | sign-off coverage |
@@ -82,7 +82,17 @@ figures are in runs/release.rst.
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.20% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.4 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +594.9 ps setup, +85.2 ps hold; APB bank select +211.0 ps and +206.8 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 11 min 27 s on a clean clone of 933c2e1 | runs/ci.rst |
+| CI time | near 20 minutes | 34 min 44 s on a clean clone of 1882cc5 on a new machine, where the steps with an earlier time on record took about twice as long or more; 11 min 27 s on a clean clone of 933c2e1 on the machine before | runs/ci.rst |
+
+The vector set `axes` gained two bodies at 1882cc5, after that
+sign-off: each is pushed at one site so that its torque times the
+time-step constant falls one LSB under a rounding half, or on it, and a
+carry-save sum one LSB high or low changes a momentum word at the ports.
+With them, `signoff run signoff/rbi.toml --only
+lock,design,bench,coverage,mutants` passed on the RTL at 1882cc5 (bench
+15 of 15; lines 99.6%, branches 98.3%; mutants 96.7% and 95.0%, the same
+two survivors). The gate-level runs (sign-off gatesim) have not been made
+with these vectors: the layout's databases are not on this machine.
 
 What came before (`r4`, SIGNOFF FAIL on setup, hold, slew, clock-pin slew,
 IR drop and a router marker) and what mended each class is in
@@ -219,8 +229,11 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 933c2e1
-with an empty HOME in 11 minutes 27 seconds (runs/ci.rst).
+installs what it needs and calls it; it passed on a clean clone of 1882cc5
+with an empty HOME in 34 minutes 44 seconds, with nothing else running,
+on a new machine where the steps with an earlier time on record took
+about twice as long or more; on the machine before, the run on 933c2e1 took 11
+minutes 27 seconds (runs/ci.rst).
 
 Other targets:
 
