@@ -232,8 +232,8 @@ the floorplan check and the scan shift simulation side by side. `.ci/run`
 installs what it needs and calls it; it passed on a clean clone of 1882cc5
 with an empty HOME in 34 minutes 44 seconds, with nothing else running,
 on a new machine where the steps with an earlier time on record took
-about twice as long or more; on the machine before, the run on 933c2e1 took 11
-minutes 27 seconds (runs/ci.rst).
+about twice as long or more; on the machine before, the run on 933c2e1
+took 11 minutes 27 seconds (runs/ci.rst).
 
 Other targets:
 
