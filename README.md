@@ -156,11 +156,11 @@ from the RTL before a7864bf. runs/release.rst records them.
   comments; sign-off lists them as survivors.
 - Rounding edges in the bench: its vectors put a rounded product on
   purpose within a few LSBs of a rounding half only in the kick's torque
-  product (two `axes` bodies) and in the engine's p3 update (one `axes`
-  body). A fault that moves the sum of one carry-save tree elsewhere (a
-  multiplier, the drift, the series) by a few LSBs shows at the ports
-  only where a vector happens to land that close to a half. No such fault
-  was tried.
+  product (two `axes` bodies); one more `axes` body is placed so that a
+  lost row bit in the engine's p3 update shows. A fault that moves the
+  sum of one other carry-save tree (a multiplier, the drift, the series)
+  by a few LSBs shows at the ports only where a vector happens to land
+  that close to a half. No such fault was tried.
 - Size: 141,650 synthesized cells against the plan's 57,000; `SITE_LANES`
   stays 2 (doc/plan.rst, RTL freeze).
 - Repeated RTL: the engine's and the series' Booth functions, the two SRAM
