@@ -343,3 +343,8 @@ step took two to two and a half times as long: bench 125 s (69 s in ``build/so-h
 coverage 176 s (70.5 s), mutants 546 s (289.7 s), synthesis 8:49 (3:38 in
 ``r5``) and global placement's step 5:12 (1:58 in the run on d4dd68f).
 The cause was not looked into.
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 5337e2e (README
+and this record) passed in 31 minutes 11 seconds of wall time on the same
+machine, with nothing else running, with the same checks passed (bench
+117 s, coverage 124 s, mutants 544 s).
