@@ -224,14 +224,18 @@ def torque_rounding_body(case, type_index, residue, center):
     target -= modulus if target >= modulus // 2 else 0
     q = [1 << fx.FQ, 0, 0, 0]
     center = [quantize(c, fx.FX) for c in center]
-    offsets = case.types[type_index].quantized_offsets()
-    levers = [[fx.wrap(r - c, fx.LEVER_W) for r, c in zip(position, center)]
-              for position in site_positions(center, q, offsets)]
-    # tau_c = rnd(d_a f_b - d_b f_a, CROSS_SHIFT) with (c, a, b) cyclic; the site and
-    # component with the longest lever across the axis need the least force.
-    site, axis = max(((s, c) for s in range(len(levers)) for c in range(3)
-                      if levers[s][(c + 1) % 3] and levers[s][(c + 2) % 3]),
-                     key=lambda sc: min(abs(levers[sc[0]][(sc[1] + 1) % 3]), abs(levers[sc[0]][(sc[1] + 2) % 3])))
+    positions = site_positions(center, q, case.types[type_index].quantized_offsets())
+    levers = [[fx.wrap(r - c, fx.LEVER_W) for r, c in zip(position, center)] for position in positions]
+
+    # tau_c = rnd(d_a f_b - d_b f_a, CROSS_SHIFT) with (c, a, b) cyclic. The site and
+    # component whose shorter lever across the axis is longest need the least force.
+    def across(choice):
+        s, c = choice
+        return min(abs(levers[s][(c + 1) % 3]), abs(levers[s][(c + 2) % 3]))
+
+    site, axis = max(((s, c) for s in range(len(levers)) for c in range(3)), key=across)
+    if across((site, axis)) == 0:
+        raise ValueError("no site has a lever across any axis")
     a, b = (axis + 1) % 3, (axis + 2) % 3
     d_a, d_b = levers[site][a], levers[site][b]
     for f_a in range(1 << fx.CROSS_SHIFT):
@@ -244,8 +248,7 @@ def torque_rounding_body(case, type_index, residue, center):
         raise ValueError(f"no force gives torque {target}")
     force = [0, 0, 0]
     force[a], force[b] = f_a, f_b
-    sites = [(list(map(sum, zip(center, lever))), force if s == site else [0, 0, 0])
-             for s, lever in enumerate(levers)]
+    sites = [(position, force if s == site else [0, 0, 0]) for s, position in enumerate(positions)]
     torque, _ = fx.reduce_body(center, sites)
     assert torque[axis] * fx.K % modulus == residue
     body = case.add_body(type_index, center, [0, 0, 0], q, [0, 0, 0, 0])
