@@ -390,6 +390,17 @@ standard cells after synthesis, macros apart.
        PASS, views; release run at 2c83b0c SIGNOFF PASS (release 1.3)
      - 141,553 synthesized cells; 157,300 placed
      - :doc:`mends`, :doc:`release`
+   * - bench on two arithmetic faults, in copies of the tree
+     - 3099be2 with one fault each
+     - RTL bench only
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - carry-fill fault passed the vectors of 3099be2 and failed those
+       of 1882cc5; a one-LSB-low time-step product failed 1882cc5's
+     - :doc:`bench_faults`
 
 Run ``r5``'s first tree was built without the leaf spreading of b59c208
 (clock-pin slew at TT 136.8 ps after it); its hold repair was stopped once

@@ -87,8 +87,8 @@ figures are in runs/release.rst.
 The vector set `axes` gained two bodies at 1882cc5, after that
 sign-off: each is pushed at one site so that its torque times the
 time-step constant falls one LSB under a rounding half, or on it, and a
-carry-save sum one LSB high or low changes a momentum word at the ports.
-With them, `signoff run signoff/rbi.toml --only
+carry-save sum one LSB high or low changes a momentum word at the ports
+(run record Bench faults at rounding edges). With them, `signoff run signoff/rbi.toml --only
 lock,design,bench,coverage,mutants` passed on the RTL at 1882cc5 (bench
 15 of 15; lines 99.6%, branches 98.3%; mutants 96.7% and 95.0%, the same
 two survivors). The gate-level runs (sign-off gatesim) have not been made
