@@ -348,3 +348,8 @@ The cause was not looked into.
 and this record) passed in 31 minutes 11 seconds of wall time on the same
 machine, with nothing else running, with the same checks passed (bench
 117 s, coverage 124 s, mutants 544 s).
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 3a8f250 (the
+generator's simplification, the fault record) passed in 34 minutes 41
+seconds on the same machine, with nothing else running, with the same
+checks passed (bench 102 s, coverage 115 s, mutants 532 s).

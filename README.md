@@ -82,7 +82,7 @@ figures are in runs/release.rst.
 | static IR drop | 2.5% per rail | VDD 0.70%, VSS 1.20% at the 60 bump points of each rail | sign-off ir |
 | power | on the workload | 39.4 mW at TT, of which the macros 26.6 mW | sign-off power |
 | memory read slack | positive | engine reads +594.9 ps setup, +85.2 ps hold; APB bank select +211.0 ps and +206.8 ps | `make memory-slack`; doc/memory_map.rst |
-| CI time | near 20 minutes | 34 min 44 s on a clean clone of 1882cc5 on a new machine, where the steps with an earlier time on record took about twice as long or more; 11 min 27 s on a clean clone of 933c2e1 on the machine before | runs/ci.rst |
+| CI time | near 20 minutes | 34 min 41 s on a clean clone of 3a8f250 (31 min 11 s on 5337e2e, 34 min 44 s on 1882cc5) on a new machine, where the steps with an earlier time on record took about twice as long or more; 11 min 27 s on a clean clone of 933c2e1 on the machine before | runs/ci.rst |
 
 The vector set `axes` gained two bodies at 1882cc5, after that
 sign-off: each is pushed at one site so that its torque times the
@@ -236,8 +236,8 @@ lock,design,bench,coverage,mutants`, the four-state run, the flow through
 global placement (its own variant `ci`, without the timing-driven and
 routability-driven modes) with its checks, and then `signoff run --early`,
 the floorplan check and the scan shift simulation side by side. `.ci/run`
-installs what it needs and calls it; it passed on a clean clone of 1882cc5
-with an empty HOME in 34 minutes 44 seconds, with nothing else running,
+installs what it needs and calls it; it passed on a clean clone of 3a8f250
+with an empty HOME in 34 minutes 41 seconds, with nothing else running,
 on a new machine where the steps with an earlier time on record took
 about twice as long or more; on the machine before, the run on 933c2e1
 took 11 minutes 27 seconds (runs/ci.rst).
